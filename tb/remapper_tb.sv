@@ -1436,6 +1436,37 @@ module remapper_tb;
       check_status(1, 0, "main reset with every region idle");
     endtask
 
+    // Every code-word bit of ECC_INJECT in every bank. Each READ corrects the
+    // bit injected last, and its write-back is the next table word written,
+    // so it carries the next bit. One missed bit breaks the chain and the
+    // count falls short.
+    task review_inject_every_bit();
+      bit [31:0] count;
+      bit [15:0] tag;
+      begin_test("inject_every_bit");
+      media.ready_percent = 100;
+      open_region(20);
+      for (int bank = 0; bank < 8; bank++) begin
+        bit [39:0] line = line_at(bank, 90, 29'hA80);
+        reg_write(REG_CORRECTED_COUNT, 0);
+        reg_write(REG_ECC_INJECT, inject_value(0));
+        tag = post(HOST_REGION_WRITE, line, 20);
+        wait_left(tag, 200, $sformatf("allocation in bank %0d", bank));
+        for (int position = 1; position <= 64; position++) begin
+          if (position < 64) reg_write(REG_ECC_INJECT, inject_value(position));
+          tag = post(HOST_READ, line);
+          wait_left(tag, 200, $sformatf("read of bank %0d after code-word bit %0d", bank, position - 1));
+        end
+        reg_read(REG_CORRECTED_COUNT, count);
+        verify(count == 64, $sformatf("bank %0d: CORRECTED_COUNT %0d after 64 injected bits, expected 64", bank, count));
+        expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after the last read");
+      end
+      abort_region(20);
+      wait_state(20, IDLE, 20000, test_name);
+      reg_write(REG_CORRECTED_COUNT, 0);
+      end_test();
+    endtask
+
     // a counter stops at FFFF
     task review_saturation();
       int start = accepted_total;
@@ -1456,6 +1487,7 @@ module remapper_tb;
       scenario_done("double_error");
       review_single_errors();
       scenario_done("single_errors");
+      review_inject_every_bit();
       review_same_set();
       scenario_done("same_set");
       review_drain_own_set();
@@ -3004,6 +3036,114 @@ module remapper_tb;
       end_test();
     endtask
 
+    // Region 30 holds every copy slot with copies that the media keeps. Only a
+    // COPY waits for a slot, so the walker must still free the entries of
+    // aborted region 31 and bring it to IDLE.
+    task review_free_beside_full_copy_slots();
+      bit [39:0] held[$];
+      bit [39:0] lines[$];
+      int        outstanding = 0;
+      begin_test("free_beside_full_copy_slots");
+      for (int k = 0; k < 64; k++) held.push_back(line_at(k % 8, 160 + k / 8, 29'h7E8));
+      for (int k = 0; k < 4; k++) lines.push_back(line_at(2 * k + 1, 180 + k, 29'h7E9));
+      open_region(30);
+      write_lines(30, held);
+      open_region(31);
+      write_lines(31, lines);
+      verify_status(31, OPEN, 0, 4, "before the ABORT");
+      commit_copying(30, held);
+      wait_cycles(20);
+      foreach (held[k]) if (copy_left_at.exists(held[k]) && !copy_acked_at.exists(held[k])) outstanding++;
+      verify(outstanding == 64, $sformatf("%0d copies of region 30 outstanding, expected 64", outstanding));
+
+      abort_region(31);
+      wait_state(31, IDLE, 20000, test_name);
+      verify_status(31, IDLE, 0, 0, "after the ABORT");
+      verify_status(30, COMMITTED, 0, 64, "with every copy still held");
+      media.hold_copies = 0;
+      wait_state(30, IDLE, 20000, test_name);
+      end_test();
+    endtask
+
+    // Region r parks writes behind COPYING entries of the blocker and is
+    // aborted under an unbroken read stream, so that the writes come back one
+    // gap at a time. OPEN is retried until it is accepted. The region may not
+    // leave ABORTING before its last write is decided, so an accepted OPEN
+    // must find every write gone, and each to the discard line.
+    localparam int PARKED_WRITES = 8;
+
+    int fewest_parked = PARKED_WRITES;
+
+    task abort_parked_under_traffic(input int r, input bit [39:0] line);
+      bit [15:0] writes[$];
+      bit        error;
+      int        waiting;
+      int        early = 0;
+      int        attempts = 0;
+      open_region(r);
+      @(negedge clk);
+      for (int k = 0; k < PARKED_WRITES; k++) writes.push_back(post(HOST_REGION_WRITE, line, r));
+      wait_cycles(40);
+      foreach (writes[k]) if (left(writes[k]) >= 0) early++;
+      verify(early == 0, $sformatf("region %0d: %0d writes left before the ABORT", r, early));
+
+      sequence_base   = 40'h0000_6B00_0000;
+      sequence_stride = 1;
+      sequence_count  = 1000000;
+      sequence_opcode = HOST_READ;
+      sequence_region = 0;
+      sequence_mixed  = 0;
+      stream_index    = 0;
+      stream_kind     = STREAM_SEQUENCE;
+      wait_cycles(20);
+      abort_region(r);
+
+      do begin
+        command(r, CMD_OPEN, error);
+        waiting = 0;
+        foreach (writes[k]) if (left(writes[k]) < 0) waiting++;
+        if (attempts == 0 && waiting < fewest_parked) fewest_parked = waiting;
+        if (attempts == 0)
+          verify(waiting != 0, $sformatf("region %0d: every write had left before the first OPEN ended", r));
+        if (!error)
+          verify(waiting == 0, $sformatf("region %0d: OPEN accepted while %0d of its aborted writes were still parked", r, waiting));
+        attempts++;
+      end while (error && attempts < 20);
+      verify(!error, $sformatf("region %0d: OPEN still refused after %0d attempts", r, attempts));
+
+      stop_stream($sformatf("region %0d", r));
+      foreach (writes[k])
+        verify(route(writes[k]) == discard_line(),
+               $sformatf("region %0d: aborted write %0d left to %h, expected the discard line", r, k, route(writes[k])));
+      abort_region(r);
+    endtask
+
+    task review_abort_parked_under_traffic();
+      bit [39:0] blockers[$];
+      bit [39:0] line = line_at(6, 120, 29'h7CA);
+      int        count = model.num_regions;
+      begin_test("abort_parked_under_traffic");
+      blockers.push_back(line_at(6, 120, 29'h7C8));
+      blockers.push_back(line_at(6, 120, 29'h7C9));
+
+      // the last region blocks for all others, then region 0 blocks for it
+      open_region(count - 1);
+      write_lines(count - 1, blockers);
+      commit_copying(count - 1, blockers);
+      for (int r = 0; r < count - 1; r++) abort_parked_under_traffic(r, line);
+      media.hold_copies = 0;
+      wait_state(count - 1, IDLE, 20000, test_name);
+      open_region(0);
+      write_lines(0, blockers);
+      commit_copying(0, blockers);
+      abort_parked_under_traffic(count - 1, line);
+      media.hold_copies = 0;
+      wait_state(0, IDLE, 20000, test_name);
+      $display("abort_parked_under_traffic: at least %0d of %0d writes still parked when the first OPEN ended",
+               fewest_parked, PARKED_WRITES);
+      end_test();
+    endtask
+
     task test_review_three();
       set_pool_base(40'h80_0000_0000);
       directed_media();
@@ -3021,6 +3161,8 @@ module remapper_tb;
       review_wake_on_leave(15);
       review_replay_under_traffic();
       review_every_region();
+      review_free_beside_full_copy_slots();
+      review_abort_parked_under_traffic();
       drain("review three");
       check_regions(0, 16);
       check_counters(0, 1000, 0, "review three");
