@@ -14,10 +14,11 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
+# Setup repair works on every failing endpoint until it stops gaining. A
+# bound of five passes on a fifth of them had left -104 ps here (run R4);
+# unbounded, the same database reached -4 ps in another 92 s (run R6).
 repair_design -slew_margin 10 -cap_margin 10
-# Setup repair is bounded, so that a placement far from closure still ends
-# in minutes: the stage reports what is left for the RTL.
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5 -max_utilization 75
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
 
 # ------------------------------------------------------------------------------
 # Result

@@ -21,4 +21,5 @@ R2   r02_first_placement         detailed place   -942.9      -1,095.5     -14.2
 R3   r03_rtl_timing              detailed place   -344.2      -18.7        -14.5     n/a       n/a    19,414
 R4   r03_rtl_timing              detailed place   -103.8      -0.93        -14.3     n/a       n/a    19,316
 R5   r03_rtl_timing              detailed place   -138.7      -4.88        -14.3     n/a       n/a    19,434
+R6   r04_full_repair             detailed place   -5.8        -0.063       -14.3     n/a       n/a    19,328
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
