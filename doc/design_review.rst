@@ -14,7 +14,7 @@ and each fault was shown by a failing case. The fixes are part of the
 Remapper specification and the Remapper interface specification. A finding
 stays open until the named test or run has passed on the current RTL.
 DR-1 to DR-13 come from the first reading and DR-14 to DR-19 from a second
-one.
+one. DR-20 was found by the four-state simulation of the netlist.
 
 The findings are listed below.
 
@@ -219,6 +219,20 @@ The findings are listed below.
      - Run ``test=review3``, test ``region_field_error``, and run
        ``test=cases``, tests ``corrected_region_id`` and
        ``commit_ack_in_stage_c``: passed.
+   * - DR-20
+     - Both resets are asserted together at power-up, each for its minimum
+       length. The main domain leaves reset about 30 ns before ``prst_n``
+       has reached the APB registers, so its end of the register handshake
+       samples an unknown request and may start a register access with
+       unknown address and data. In the four-state simulation the bridge's
+       state went unknown and spread to every control output at the first
+       register access.
+     - register state corrupted at power-up
+     - ``prst_n`` also passes through a synchronizer in the ``clk`` domain,
+       which holds the main domain's end of the handshake idle while the APB
+       domain is in reset.
+     - Four-state simulation of the netlist (``scripts/four_state_sim.sh``),
+       both resets released together, and run ``test=resets``.
 
 2. Items found sound
 ====================

@@ -619,6 +619,12 @@ firmware reads REGION_STATUS after the reset to learn which. The first APB
 access after the reset waits until the main domain has answered any abandoned
 handshake.
 
+``prst_n`` is also synchronized to ``clk`` by three more flip-flops, which
+hold the main domain's end of the register handshake idle while it is
+asserted. The main domain therefore never takes a request from APB registers
+that ``prst_n`` has not yet reached, as at power-up, when the main domain's
+reset can end tens of nanoseconds before the APB domain's.
+
 11.3 Both resets
 ----------------
 

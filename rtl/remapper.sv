@@ -80,6 +80,23 @@ module remapper
     .rst_n_out (apb_rst_n)
   );
 
+  // The main domain's end of the APB handshake also stays in reset while
+  // prst_n is asserted, seen through a synchronizer of its own. At power-up
+  // the APB registers are unknown until prst_n has reached them, and the
+  // main domain, whose reset can end first, would take their request for a
+  // register access.
+  logic apb_rst_n_main;
+  logic bridge_rst_n;
+
+  remapper_reset_sync u_apb_reset_main (
+    .clk       (clk),
+    .rst_n_in  (prst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_rst_n_main)
+  );
+
+  assign bridge_rst_n = main_rst_n & apb_rst_n_main;
+
   // ---------------------------------------------------------------------------
   // Initialization
   // ---------------------------------------------------------------------------
@@ -680,7 +697,7 @@ module remapper
 
   remapper_apb_bridge u_apb_bridge (
     .clk          (clk),
-    .rst_n        (main_rst_n),
+    .rst_n        (bridge_rst_n),
     .bridge_req   (bridge_req),
     .bridge_write (bridge_write),
     .bridge_addr  (bridge_addr),
