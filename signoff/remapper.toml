@@ -6,10 +6,14 @@ include  = "signoff/remapper.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The routed layout is final, or eco after the ECO stage (-D layout=eco)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "build/flow/$layout.odb"
+gds   = "build/flow/$layout.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -39,6 +43,33 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped and stitched into chains after placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["initializing", "u_apb.bridge_req", "u_apb_bridge.bridge_ack",
+          "u_region_table.all_idle", "u_region_table.past_commit"]
+reason = "single-bit levels of the register handshake and of the status that APB reads, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["prst_n"]
+to     = ["u_apb_reset_main.stage"]
+modes  = ["func"]
+reason = "the APB reset also holds the main end of the register handshake idle, through a synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.bridge_write", "u_apb.bridge_addr", "u_apb.bridge_wdata"]
+reason = "request fields held by the APB domain while bridge_req is high, taken in the clk domain when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.bridge_err", "u_apb_bridge.bridge_rdata"]
+reason = "answer held by the clk domain while bridge_ack is high, taken in the pclk domain when the synchronized acknowledge rises"
 
 # ------------------------------------------------------------------------------
 # Power
