@@ -73,8 +73,9 @@ set_input_delay  {*}$main -min 0   $ack_in
 set_output_delay {*}$main -max 555 [get_ports media_ack_ready]
 set_output_delay {*}$main -min 0   [get_ports media_ack_ready]
 
-# Reset and scan, 40% of the period
-set main_test_in [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Reset and scan, 40% of the period. prst_n is here too, because it reaches
+# a synchronizer in each domain (DR-20) and the clk budget is the tighter.
+set main_test_in [get_ports {rst_n prst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set main_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$main -max 444 $main_test_in
 set_input_delay  {*}$main -min 0   $main_test_in
@@ -95,9 +96,9 @@ set_input_delay  {*}$apb -min 0    $apb_in
 set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0    $apb_out
 
-# Reset and scan, 40% of the period
-set_input_delay  {*}$apb -max 4000 [get_ports {prst_n scan_in[7]}]
-set_input_delay  {*}$apb -min 0    [get_ports {prst_n scan_in[7]}]
+# Scan, 40% of the period
+set_input_delay  {*}$apb -max 4000 [get_ports scan_in[7]]
+set_input_delay  {*}$apb -min 0    [get_ports scan_in[7]]
 set_output_delay {*}$apb -max 4000 [get_ports scan_out[7]]
 set_output_delay {*}$apb -min 0    [get_ports scan_out[7]]
 
