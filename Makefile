@@ -9,6 +9,7 @@ SIGNOFF := signoff run signoff/remapper.toml
 all: test
 
 include flow/flow.mk
+include flow/backend.mk
 
 # ------------------------------------------------------------------------------
 # Function
@@ -30,6 +31,26 @@ early: stitch
 	$(SIGNOFF) --early $(FLOW_BUILD)/stitch.odb --out build/signoff-early
 
 ci: test flow-ci early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every result from the committed files to GDS and the hand-off views, then
+# the project's own checks and the whole sign-off run. A check that fails
+# does not stop the others, and the target fails at the end.
+SIGNOFF_NETLIST := $(FLOW_BUILD)/$(LAYOUT).v
+
+signoff: gds views
+	@status=0; \
+	$(MAKE) --no-print-directory check-backend || status=1; \
+	tclsh scripts/check_no_256x128.tcl $(FLOW_BUILD)/synth.v $(SIGNOFF_NETLIST) $(FLOW_BUILD)/$(LAYOUT).gds || status=1; \
+	NETLIST=$(SIGNOFF_NETLIST) bash scripts/scan_shift_sim.sh || status=1; \
+	NETLIST=$(SIGNOFF_NETLIST) bash scripts/four_state_sim.sh || status=1; \
+	$(SIGNOFF) -D build=$(FLOW_BUILD) -D layout=$(LAYOUT) --out build/signoff-full || status=1; \
+	exit $$status
+
+handoff: views
 
 # ------------------------------------------------------------------------------
 # Clean

@@ -47,20 +47,16 @@ route: grt
 # Final database
 # ------------------------------------------------------------------------------
 
-# The clock check and the timing reports read the routed database with its
-# extracted parasitics, one session a mode.
+# The timing reports read the routed database with its extracted
+# parasitics, one session a mode.
 .PHONY: finish
 finish: route
-	@$(STAGE) finish flow/finish.tcl flow/extract.tcl $(TIMING) $(CLOCK_CHECK) $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/drt.odb -- \
+	@$(STAGE) finish flow/finish.tcl flow/extract.tcl $(TIMING) $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/drt.odb -- \
 	    '$(OPENROAD) flow/finish.tcl && \
 	     EXTRACT_DB=$$STAGE_DIR/final.odb EXTRACT_SPEF=$$STAGE_DIR/final.spef $(OPENROAD) flow/extract.tcl && \
 	     for mode in func shift; do \
 	         TIMING_DB=$$STAGE_DIR/final.odb TIMING_SPEF=$$STAGE_DIR/final.spef TIMING_MODE=$$mode $(OPENROAD) $(TIMING) || exit 1; \
-	         CHECK_DB=$$STAGE_DIR/final.odb CHECK_SPEF=$$STAGE_DIR/final.spef CHECK_MODE=$$mode \
-	             $(OPENROAD) $(CLOCK_CHECK) > $$STAGE_DIR/final_$$mode.clock.rpt 2>&1 || \
-	             { cat $$STAGE_DIR/final_$$mode.clock.rpt; exit 1; }; \
-	     done; \
-	     CHECK_DB=$$STAGE_DIR/final.odb $(OPENROAD) flow/slvt_share.tcl'
+	     done'
 
 # ------------------------------------------------------------------------------
 # ECO
@@ -110,13 +106,25 @@ views: $(LAYOUT_STAGE)
 # Checks
 # ------------------------------------------------------------------------------
 
-# CLOCK_MAX_LATENCY and CLOCK_MAX_SKEW (ps) may tighten the limits
-.PHONY: check-clock check-utilization
+# The clock tree, SLVT share and utilization of the routed layout. They
+# fail on a miss but gate no stage, so that a layout that misses a target
+# still reaches GDS. CLOCK_MAX_LATENCY and CLOCK_MAX_SKEW (ps) may tighten
+# the clock limits.
+.PHONY: check-clock check-utilization check-slvt-final check-backend
 check-clock:
-	@for mode in func shift; do \
+	@status=0; \
+	for mode in func shift; do \
 	    CHECK_DB=$(FLOW_BUILD)/$(LAYOUT).odb CHECK_SPEF=$(FLOW_BUILD)/$(LAYOUT).spef CHECK_MODE=$$mode \
-	        $(OPENROAD) $(CLOCK_CHECK) || exit 1; \
-	done
+	        $(OPENROAD) $(CLOCK_CHECK) || status=1; \
+	done; \
+	exit $$status
 
 check-utilization:
 	CHECK_DB=$(FLOW_BUILD)/$(LAYOUT).odb $(OPENROAD) scripts/utilization_check.tcl
+
+check-slvt-final:
+	@for stage in cts grt drt $(LAYOUT); do \
+	    CHECK_DB=$(FLOW_BUILD)/$$stage.odb $(SLVT_CHECK) || exit 1; \
+	done
+
+check-backend: check-clock check-utilization check-slvt-final

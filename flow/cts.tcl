@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts.tcl: clock trunk, tree, macro leaves and repair
+# cts.tcl: clock tree, macro leaves, trunk and repair
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -23,7 +23,7 @@ set_wire_rc -clock -layer M5
 # slow corner. They are a few thousand cells, well inside the SLVT share.
 set trunk_cell       BUFx16f_ASAP7_75t_SL
 set trunk_step       130.0
-set leaf_cell        BUFx16f_ASAP7_75t_SL
+set leaf_cell        BUFx12f_ASAP7_75t_SL
 set tree_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root        BUFx16f_ASAP7_75t_SL
 set cluster_size     30
@@ -35,7 +35,7 @@ set cluster_diameter 60
 set macro_lead    15.0
 
 # A gate or leaf is hung only on a tree net whose driver lies within this
-# distance, except the trunk's end, which every one can reach.
+# distance, in um
 set hang_reach    100.0
 
 # A pin moves only where that brings its sinks this much closer to the target
@@ -43,20 +43,12 @@ set hang_gain     5.0
 
 set hold_margin   10.0
 
-# Setup repair works on the worst quarter of the failing endpoints, which
-# bounds its run time while the logic is still far from closing.
-set tns_share     25
-
 # ------------------------------------------------------------------------------
 # Procedures
 # ------------------------------------------------------------------------------
 
 proc um {value} {
     return [expr {double($value) / $::dbu}]
-}
-
-proc dbu {value} {
-    return [expr {round($value * $::dbu)}]
 }
 
 proc sta_pin {iterm} {
@@ -102,173 +94,12 @@ proc create_cell {master name x y} {
     return $inst
 }
 
-set site [[lindex [$block getRows] 0] getSite]
-set row  [$site getHeight]
-set site [$site getWidth]
-
-# ------------------------------------------------------------------------------
-# Sinks
-# ------------------------------------------------------------------------------
-
-set clk_net [[$block findBTerm clk] getNet]
-
-# Macro clock pins leave the net for now and hang on the tree through their
-# pair's leaf buffer later. The tree builder would otherwise give them a tree
-# of their own, clocked well before the registers.
-set macro_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    if {[$iterm getNet] ne $clk_net} {
-        error "[$inst getName] is not clocked by clk"
-    }
-    $iterm disconnect
-    lappend macro_pins $iterm
+proc distance {from to} {
+    return [um [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]]
 }
 
-set gates {}
-foreach iterm [$clk_net getITerms] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates [$iterm getInst]
-    }
-}
-puts "cts: [llength $macro_pins] macro clock pins, [llength $gates] clock gates on clk"
-
-# ------------------------------------------------------------------------------
-# Trunk
-# ------------------------------------------------------------------------------
-
-# The central channel lies between the top of the south row and the bottom
-# of the north row.
-set core [$block getCoreArea]
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set south_top    [$core yMin]
-set north_bottom [$core yMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
-        set south_top [expr {max($south_top, [$box yMax])}]
-    } else {
-        set north_bottom [expr {min($north_bottom, [$box yMin])}]
-    }
-}
-set middle_y [expr {($south_top + $north_bottom) / 2}]
-
-# The trunk runs north from the port along the west edge, clear of the south
-# row, and then east along the channel's middle to the core's middle.
-set port_box [[$block findBTerm clk] getBBox]
-set start_x [expr {max([$port_box xMin], [$core xMin])}]
-set start_y [$core yMin]
-set north_run [expr {$middle_y - $start_y}]
-set east_run  [expr {$middle_x - $start_x}]
-set length    [expr {$north_run + $east_run}]
-set segments  [expr {int(ceil([um $length] / $trunk_step))}]
-
-set trunk {}
-set net $clk_net
-for {set index 0} {$index <= $segments} {incr index} {
-    set along [expr {$length * $index / $segments}]
-    if {$along <= $north_run} {
-        set x $start_x
-        set y [expr {$start_y + $along}]
-    } else {
-        set x [expr {$start_x + $along - $north_run}]
-        set y $middle_y
-    }
-    set buffer [create_cell $trunk_cell clk_trunk_$index $x $y]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clk_trunk_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    lappend trunk $buffer
-}
-set trunk_end $net
-
-foreach iterm [$clk_net getITerms] {
-    if {[$iterm getInst] in $trunk} continue
-    $iterm disconnect
-    $iterm connect $trunk_end
-}
-
-# Double width and spacing on the trunk keep its resistance and coupling low
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-assign_ndr -ndr clock_trunk -net [$clk_net getName]
-foreach buffer $trunk {
-    assign_ndr -ndr clock_trunk -net [[[$buffer findITerm Y] getNet] getName]
-}
-puts [format "cts: trunk of %d %s over %.0f um" [llength $trunk] $trunk_cell [um $length]]
-
-# ------------------------------------------------------------------------------
-# Macro leaves
-# ------------------------------------------------------------------------------
-
-# One leaf buffer for each face-to-face pair, in the pair's channel beside
-# the two clock pins
-set pairs {}
-foreach iterm $macro_pins {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    dict lappend pairs $y [list $x $iterm]
-}
-set leaves {}
-dict for {y members} $pairs {
-    set members [lsort -integer -index 0 $members]
-    if {[llength $members] % 2} {
-        error "macro row at y [um $y] has an odd number of macros"
-    }
-    foreach {west east} $members {
-        set west_pin [lindex $west 1]
-        set east_pin [lindex $east 1]
-        set west_box [[$west_pin getInst] getBBox]
-        set east_box [[$east_pin getInst] getBBox]
-        set pin_y [[$west_pin getBBox] yMin]
-        set x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
-        set y [expr {min(max($pin_y - $row, [$west_box yMin]), [$west_box yMax] - 2 * $row)}]
-        set name clk_leaf_[llength $leaves]
-        set leaf [create_cell $leaf_cell $name $x $y]
-        set net [odb::dbNet_create $block $name]
-        $net setSigType CLOCK
-        [$leaf findITerm Y] connect $net
-        $west_pin connect $net
-        $east_pin connect $net
-        lappend leaves $leaf
-    }
-}
-puts "cts: [llength $leaves] macro leaf buffers"
-
-detailed_placement
-foreach inst [concat $trunk $leaves] {
-    $inst setPlacementStatus FIRM
-}
-
-# ------------------------------------------------------------------------------
-# Tree
-# ------------------------------------------------------------------------------
-
-# The builder gives the clock gates on the trunk a tree of their own, which
-# allows for the delay of the gated trees below them. The gated nets are
-# listed, or they would get no tree.
-set gated_nets {}
-foreach gate $gates {
-    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-set pclk_net [[$block findBTerm pclk] getNet]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root \
-    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -clk_nets [join [concat [list [$trunk_end getName] [$pclk_net getName]] $gated_nets]]
-
-detailed_placement
-
-# ------------------------------------------------------------------------------
-# Gates and leaves
-# ------------------------------------------------------------------------------
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Nets of the tree below the trunk, each with its driver's location and late
-# arrival. Gated trees and the macro leaves are left out.
+# Nets of the repeater tree below a net, each with its driver's location and
+# late arrival. Gated trees and the macro leaves are left out.
 proc tree_nets {root} {
     set found {}
     set nets [list $root]
@@ -291,8 +122,9 @@ proc tree_nets {root} {
     return $found
 }
 
-# Clock pins of the registers and macros below a net
-proc sink_pins {root} {
+# Clock pins of the registers and macros below a net, through repeaters and,
+# with through_gates, through the clock gates
+proc sink_pins {root {through_gates 1}} {
     set found {}
     set nets [list $root]
     while {[llength $nets]} {
@@ -302,7 +134,9 @@ proc sink_pins {root} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match ICG* $master]} {
-                lappend nets [[$inst findITerm GCLK] getNet]
+                if {$through_gates} {
+                    lappend nets [[$inst findITerm GCLK] getNet]
+                }
             } elseif {[is_repeater $inst]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
@@ -329,52 +163,134 @@ proc mean_arrival {iterms} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
-proc distance {from to} {
-    return [um [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]]
+set site [[lindex [$block getRows] 0] getSite]
+set row  [$site getHeight]
+set site [$site getWidth]
+
+# ------------------------------------------------------------------------------
+# Macro leaves
+# ------------------------------------------------------------------------------
+
+# Each face-to-face macro pair gets one leaf buffer in its channel, beside
+# the two clock pins. The tree builder then sees the leaf, not two 25 fF
+# macro pins, and the leaf is hung on the register tree further down.
+set clk_net [[$block findBTerm clk] getNet]
+set pairs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] ne $clk_net} {
+        error "[$inst getName] is not clocked by clk"
+    }
+    $iterm disconnect
+    lassign [$inst getLocation] x y
+    dict lappend pairs $y [list $x $iterm]
 }
 
+set leaves {}
+dict for {y members} $pairs {
+    set members [lsort -integer -index 0 $members]
+    if {[llength $members] % 2} {
+        error "macro row at y [um $y] has an odd number of macros"
+    }
+    foreach {west east} $members {
+        set west_pin [lindex $west 1]
+        set east_pin [lindex $east 1]
+        set west_box [[$west_pin getInst] getBBox]
+        set east_box [[$east_pin getInst] getBBox]
+        set pin_y [[$west_pin getBBox] yMin]
+        set x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+        set y [expr {min(max($pin_y - $row, [$west_box yMin]), [$west_box yMax] - 2 * $row)}]
+        set name clk_leaf_[llength $leaves]
+        set leaf [create_cell $leaf_cell $name $x $y]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$leaf findITerm Y] connect $net
+        $west_pin connect $net
+        $east_pin connect $net
+        [$leaf findITerm A] connect $clk_net
+        lappend leaves $leaf
+    }
+}
+puts "cts: [llength $leaves] macro leaf buffers"
+
+detailed_placement
+foreach inst $leaves {
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers \
+    -sink_clustering_enable -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter
+
+# The builder balances the gated trees against the register tree by delay
+# buffers at the top of the register tree, about 100 ps, which the latency
+# limit cannot afford. They are removed, and the gates are hung higher up
+# the tree instead.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend delay_buffers [$inst getName]
+    }
+}
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+puts "cts: [llength $delay_buffers] delay buffers removed"
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Gates and leaves
+# ------------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 update_arrivals
+
+# The registers straight on the tree set the target
 set registers {}
-foreach iterm [sink_pins $trunk_end] {
+foreach iterm [sink_pins $clk_net 0] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
         lappend registers $iterm
     }
 }
 set register_mean [mean_arrival $registers]
-puts [format "cts: %d registers, mean arrival %.1f ps" [llength $registers] $register_mean]
+puts [format "cts: %d registers on the tree, mean arrival %.1f ps" [llength $registers] $register_mean]
 
 # Every clock gate's and leaf's input pin, the sinks below it and the
 # arrival that they should have
 set hung {}
-foreach gate $gates {
-    lappend hung [list [$gate findITerm CLK] [sink_pins [[$gate findITerm GCLK] getNet]] $register_mean]
+set nets [list $clk_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend hung [list $iterm [sink_pins [[$inst findITerm GCLK] getNet]] $register_mean]
+        } elseif {[is_repeater $inst] && $inst ni $leaves} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+    }
 }
 foreach leaf $leaves {
     lappend hung [list [$leaf findITerm A] [sink_pins [[$leaf findITerm Y] getNet]] [expr {$register_mean - $macro_lead}]]
 }
 
-# Each leaf first goes on its nearest tree net, to measure the delay below it
-set candidates [tree_nets $trunk_end]
-puts "cts: [llength $candidates] tree nets"
-foreach leaf $leaves {
-    set iterm [$leaf findITerm A]
-    set location [iterm_location $iterm]
-    set best ""
-    foreach candidate $candidates {
-        set gap [distance [lindex $candidate 1] $location]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap [lindex $candidate 0]]
-        }
-    }
-    $iterm connect [lindex $best 1]
-}
-
-# Then the net whose arrival, plus the wire to the pin and the delay below
-# it, comes closest to the target, one pin to a net. Two passes, since each
-# move changes the load of two nets.
+# Each pin goes to the net whose arrival, plus the wire to the pin and the
+# delay below it, comes closest to the target, one pin to a net. Two
+# passes, since each move changes the load of two nets.
 for {set pass 0} {$pass < 2} {incr pass} {
     update_arrivals
-    set candidates [tree_nets $trunk_end]
+    set candidates [tree_nets $clk_net]
     set moves {}
     set taken {}
     foreach item $hung {
@@ -394,7 +310,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
             if {$gap > $hang_reach || $net in $taken} continue
             # A wire of d um on M5 adds about d * d / 600 ps
             set error [expr {abs($time + $gap * $gap / 600.0 + $below - $target)}]
-            if {$best eq "" || $error < [lindex $best 0]} {
+            if {$error < [lindex $best 0]} {
                 set best [list $error $net]
             }
         }
@@ -407,13 +323,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         $iterm disconnect
         $iterm connect $net
     }
-}
-
-update_arrivals
-foreach item $hung {
-    lassign $item iterm sinks target
-    puts [format "cts: %-40s on %-36s %6.1f ps against %6.1f" [[$iterm getInst] getName] \
-        [[$iterm getNet] getName] [mean_arrival $sinks] $target]
+    puts "cts: pass $pass moved [expr {[llength $moves] / 2}] pins"
 }
 
 # Tree buffers left without a load by the moves are removed, level by level
@@ -434,10 +344,94 @@ while {$found} {
 }
 puts "cts: $removed tree buffers left without a load removed"
 
+update_arrivals
+set late ""
+foreach item $hung {
+    lassign $item iterm sinks target
+    set error [expr {[mean_arrival $sinks] - $target}]
+    if {$late eq "" || abs($error) > abs($late)} {
+        set late $error
+    }
+}
+puts [format "cts: registers %.1f ps, worst gate or leaf off its target by %.1f ps" \
+    [mean_arrival $registers] $late]
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the port along the west edge, clear of the south macro
+# row, and then east along the middle of the central channel to the core's
+# middle, where the tree's roots stand. It is added after the tree, so that
+# its delay is common to every sink.
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set south_top    [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+set middle_y [expr {($south_top + $north_bottom) / 2}]
+
+set port_box [[$block findBTerm clk] getBBox]
+set start_x [expr {max([$port_box xMin], [$core xMin])}]
+set start_y [$core yMin]
+set north_run [expr {$middle_y - $start_y}]
+set east_run  [expr {$middle_x - $start_x}]
+set length    [expr {$north_run + $east_run}]
+set segments  [expr {int(ceil([um $length] / $trunk_step))}]
+
+set roots {}
+foreach iterm [$clk_net getITerms] {
+    lappend roots $iterm
+}
+set trunk {}
+set net $clk_net
+for {set index 0} {$index <= $segments} {incr index} {
+    set along [expr {$length * $index / $segments}]
+    if {$along <= $north_run} {
+        set x $start_x
+        set y [expr {$start_y + $along}]
+    } else {
+        set x [expr {$start_x + $along - $north_run}]
+        set y $middle_y
+    }
+    set buffer [create_cell $trunk_cell clk_trunk_$index $x $y]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_trunk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend trunk $buffer
+}
+foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Double width and spacing on M6 and M7, where the trunk runs, keep its
+# resistance and coupling low. The via stacks below keep the default width,
+# since double-width M4 and M5 landings break the rectangle-only rule.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+assign_ndr -ndr clock_trunk -net [$clk_net getName]
+foreach buffer $trunk {
+    assign_ndr -ndr clock_trunk -net [[[$buffer findITerm Y] getNet] getName]
+}
+puts [format "cts: trunk of %d %s over %.0f um to %d roots" [llength $trunk] $trunk_cell [um $length] [llength $roots]]
+
 detailed_placement
-foreach inst $leaves {
+foreach inst [concat $trunk $leaves] {
     $inst setPlacementStatus FIRM
 }
+
+estimate_parasitics -placement
+update_arrivals
+puts [format "cts: registers %.1f ps after the trunk" [mean_arrival $registers]]
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -455,10 +449,11 @@ read_constraints $::env(FUNC_SDC)
 # are false here.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns $tns_share -max_utilization 80
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 
 detailed_placement

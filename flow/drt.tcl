@@ -28,14 +28,14 @@ if {[check_antennas -report_file $stage_dir/drt.antenna.rpt]} {
 # Result
 # ------------------------------------------------------------------------------
 
+# The database is written first, so that a failed stage keeps it for study
+write_db $stage_dir/drt.odb
+
+# Violations left by the router are reported and passed on, so that the
+# layout still reaches GDS, where the sign-off run judges them.
 set violations [detailed_route_num_drvs]
-puts "drt: $violations routing violations"
-if {$violations} {
-    error "detailed routing left $violations violations, see drt.drc.rpt"
-}
+puts "drt: $violations routing violations, see drt.drc.rpt"
 if {![design_is_routed]} {
     error "detailed routing left nets unrouted"
 }
 check_supply_pins
-
-write_db $stage_dir/drt.odb

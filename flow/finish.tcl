@@ -12,9 +12,10 @@ set_parasitic_layers
 # Fill
 # ------------------------------------------------------------------------------
 
-# Plain fill in LVT, the flavour of the taps; decap cells would need their
-# own spacing check against the routed M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill of both flavours, since the placer matches each gap's implant.
+# Decap cells would need their own spacing check against the routed M1.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill_cells
 check_placement -verbose
 
 global_connect

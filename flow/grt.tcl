@@ -9,18 +9,37 @@ load_stage $build/cts.odb
 set_flow_dont_use 1
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+# scan_en is left free, as in the clock tree stage, so that its buffer tree
+# and the scan paths are repaired too
 set hold_margin 10.0
 set tns_share   25
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Hold is repaired once more on the placement's parasitics, ahead of global
+# routing. Inside the router's incremental mode the same repair had not
+# finished a single pass in 45 minutes, while it takes about 3 here. The
+# clock wires are estimated as in the clock tree stage.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
 # Half of M2 and a third of M3 are kept back for pin access in the dense
-# bank channels; the upper layers keep the platform's quarter.
+# bank channels. The upper layers keep 15%: with the platform's quarter,
+# 57 single-track overflows on M2, M4 and M6 were left after five rounds,
+# and 3 with 15%, while M5 and M7 stayed below a quarter full.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 pin_access
 global_route -congestion_iterations 100 -verbose \
@@ -30,16 +49,11 @@ global_route -congestion_iterations 100 -verbose \
 # Repair
 # ------------------------------------------------------------------------------
 
-# scan_en is left free, as in the clock tree stage, so that its buffer tree
-# and the scan paths are repaired too
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns $tns_share -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/grt.incremental.rpt
 

@@ -4,6 +4,8 @@
 # Environment: CHECK_DB (routed database), CHECK_SPEF (its parasitics),
 # CHECK_MODE (func or shift), and optionally CLOCK_MAX_LATENCY and
 # CLOCK_MAX_SKEW in ps, which may only tighten the specification's limits.
+# Without CHECK_SPEF the parasitics are estimated from the placement, which
+# serves before routing only.
 
 source [file dirname [info script]]/../flow/common.tcl
 
@@ -26,8 +28,14 @@ read_db $::env(CHECK_DB)
 set_parasitic_layers
 set ::clock_tree_built 1
 read_constraints $sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CHECK_SPEF)
+if {[info exists ::env(CHECK_SPEF)]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(CHECK_SPEF)
+    }
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "clock_tree_check: parasitics estimated from the placement"
 }
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is

@@ -1,8 +1,9 @@
 # ==============================================================================
 # utilization_check.tcl: utilization from floorplan to final layout
 # ==============================================================================
-# CHECK_DB names the final database. The floorplan, placed and clock tree
-# databases are read from the same folder where they exist.
+# CHECK_DB names the final database. The floorplan (CHECK_FLOORPLAN, by
+# default floorplan.odb beside it), placed and clock tree databases are read
+# where they exist.
 
 # The specification's starting utilization, and the ceiling that the repair
 # steps of the flow are given, above which routing is not expected to close
@@ -32,7 +33,12 @@ proc utilization {path} {
 
 set failures 0
 foreach stage {floorplan dplace cts final} {
-    set path [expr {$stage eq "final" ? $::env(CHECK_DB) : "$folder/$stage.odb"}]
+    set path $folder/$stage.odb
+    if {$stage eq "final"} {
+        set path $::env(CHECK_DB)
+    } elseif {$stage eq "floorplan" && [info exists ::env(CHECK_FLOORPLAN)]} {
+        set path $::env(CHECK_FLOORPLAN)
+    }
     if {![file exists $path]} {
         if {$stage in {floorplan final}} {
             puts "FAIL $path is missing"

@@ -6,14 +6,16 @@ include  = "signoff/remapper.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The routed layout is final, or eco after the ECO stage (-D layout=eco)
+# The flow's build folder, and its routed layout: final, or eco after the
+# ECO stage (-D build=... -D layout=eco)
 [vars]
+build  = "build/flow"
 layout = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/$layout.odb"
-gds   = "build/flow/$layout.gds"
+synth = "$build/synth.v"
+odb   = "$build/$layout.odb"
+gds   = "$build/$layout.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
