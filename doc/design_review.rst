@@ -110,8 +110,11 @@ The findings are listed below.
      - skew, insertion and slew targets broken
      - A leaf buffer per macro pair, balanced as a sink. About 3,000 hold
        cells at the macro inputs, included in the area estimate.
-     - Not covered by the testbench. Clock tree run at every corner
-       (open).
+     - Not covered by the testbench. Run R7 builds the leaf buffers, hung
+       15 ps ahead of the register mean, and the hold cells. The tree misses
+       both limits there: insertion delay and skew are set by the
+       write-data store's gated trees (runs/r05_clock_tree.rst), so the
+       clock targets stay open.
    * - DR-10
      - A replay after a correctable error leaves at edge 9 or later, and the
        reads behind it are replayed too.
@@ -126,9 +129,9 @@ The findings are listed below.
      - risk to the 32% SLVT limit
      - SLVT is a dont-use cell in synthesis and allowed only in repair. The
        share is checked after every stage.
-     - SLVT share script ``flow/slvt_share.tcl`` after each placement
-       stage: 1.5% after repair (run R2). After the clock tree and
-       routing (open).
+     - SLVT share script ``flow/slvt_share.tcl`` after every stage of run
+       R7: 0% up to scan stitching, 1.0% after repair, 2.9% after the
+       clock tree. After routing (open).
    * - DR-12
      - The egress credit loop of 8 cycles had 8 entries. One more register on
        the return path gives 88.9% acceptance (51.2 GB/s).

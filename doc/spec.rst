@@ -607,9 +607,9 @@ The floorplan takes the synthesized area instead. With 16,985 um2 of cells,
 about 230 um2 of taps and the macros, 53% needs 58,980 um2, which at 3:2 and
 rounded to the row and track grids is a core of 296.84 x 198.72 um, with a
 2.16 um margin for the pins. Later RTL changes reduced the cells to
-16,617 um2, so the same outline gives 52.0% at the floorplan and 56.6% after
-repair (run R4). The outline is re-derived once more at RTL freeze and then
-fixed.
+16,553 um2 at RTL freeze, so the same outline gives 51.9% at the floorplan.
+That lies within the 2 points around 53% that the utilization check allows,
+so the outline was kept at the freeze (section 14).
 
 10.3 Macro rows
 ---------------
@@ -813,7 +813,24 @@ other figure above is a plan, to be measured in the runs.
 14. RTL freeze
 ==============
 
-The outline, the macro placement and the pin sides of section 10 are fixed
-at RTL freeze, when the outline joins the locked sign-off limits. Before the
-freeze, trial synthesis replaces the area estimate of section 10.1 and sets
-NUM_REGIONS. The freeze is not yet declared.
+The RTL is frozen at commit ed4a347, whose last change holds the main end of
+the APB handshake idle during the APB reset (DR-20). Any later RTL change
+needs a reason from a report, a review or a failing test, and is listed in
+this section with that reason.
+
+The floorplan fixes the outline below at the freeze, together with the macro
+placement and the pin sides of section 10.
+
+================  ==========================  ===================================
+Item              Size                        Note
+================  ==========================  ===================================
+die               301.158 x 203.040 um        core plus 2.16 um on every side
+core              296.838 x 198.720 um        at (2.16, 2.16), 5,497 sites by
+                                              736 rows
+macros            20 x 16.72 x 42.0 um        two rows of five face-to-face pairs
+cells             16,553 um2 after synthesis  51.9% of the core with the macros
+                                              and taps
+================  ==========================  ===================================
+
+NUM_REGIONS is 32. No limit of the locked sign-off configuration names the
+outline, so the figures above are the reference for later runs.
