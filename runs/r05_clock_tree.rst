@@ -95,9 +95,9 @@ signoff/pending.
 
 Detailed routing of R7 ran with 14 threads. Its first pass took 50 minutes,
 reached 46 GB (the machine has 47 GB, so a swap file was added) and left
-49,260 violations. The second pass was at 20% after 17 minutes, with part
-of the memory in swap, when this record was written, so R7 has no routed
-database yet.
+49,260 violations. The second pass took 82 minutes, with up to 23 GB in
+swap, and left 8,468. The third pass was running when this record was
+written, so R7 has no routed database yet.
 The 39,000 hold buffers that the skew brings add to the density of the bank
 channels, where most routing work lies. Fewer threads (less memory) and a
 smaller skew are the next steps.

@@ -12,7 +12,7 @@ tree and propagated clocks on global-route parasitics after it, scan
 flip-flops, clock gates, 5% OCV and 33 ps uncertainty. Hold is the worst of
 the SS and FF corners. Overflow and DRC count are given once the run
 reached global and detailed routing; R7's DRC count is the detailed
-router's after its first pass, and its slack is from global routing. Area is the standard-cell area; the 20
+router's after its second pass, and its slack is from global routing. Area is the standard-cell area; the 20
 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -24,5 +24,5 @@ R3   r03_rtl_timing              detailed place   -344.2      -18.7        -14.5
 R4   r03_rtl_timing              detailed place   -103.8      -0.93        -14.3     n/a       n/a    19,316
 R5   r03_rtl_timing              detailed place   -138.7      -4.88        -14.3     n/a       n/a    19,434
 R6   r04_full_repair             detailed place   -5.8        -0.063       -14.3     n/a       n/a    19,328
-R7   r05_clock_tree              detailed route   -2.4        -0.015       -26.8     0         49,260 23,100
+R7   r05_clock_tree              detailed route   -2.4        -0.015       -26.8     0         8,468  23,100
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========

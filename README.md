@@ -22,9 +22,10 @@ the table banks (orange) along both rows, the walker (green), region table
 The design is **not signed off**. The RTL is frozen (commit ed4a347,
 doc/spec.rst section 14). Run R7 takes it through synthesis, placement with
 scan, the clock tree and global routing with no overflow. Its detailed
-routing ended the first pass with 49,260 violations after 50 minutes on 14
-threads and 46 GB, and was in its second pass when this was written; GDS
-and the whole sign-off run are therefore not done.
+routing left 49,260 violations after its first pass (50 minutes on 14
+threads, 46 GB) and 8,468 after the second (82 minutes), and was in its
+third pass when this was written; GDS and the whole sign-off run are
+therefore not done.
 
 The function figures come from `make test` on commit ed4a347. The layout
 figures come from run R7, whose RTL is the frozen RTL of commit ed4a347 and
@@ -48,7 +49,7 @@ Targets against measured results are listed below.
 | control outputs known after reset | no X | none on the stitched netlist | run R7, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 112,506 after synthesis, 116,448 after repair | run R7 |
 | global routing overflow | none | none | run R7 |
-| detailed routing violations | none | 49,260 after the first pass, not converged | run R7 |
+| detailed routing violations | none | 49,260 after the first pass, 8,468 after the second, not converged | run R7 |
 | clock insertion / skew at SS | 350 / 80 ps | 467.7 / 135.2 ps at placement parasitics, missed | run R6, `scripts/clock_tree_check.tcl` |
 | static IR drop | 2% per rail | not yet measured | |
 | setup and hold at SS and FF, signed off | met | setup -2.4 ps, hold -26.8 ps at global route, not signed off | run R7 |
@@ -73,8 +74,8 @@ Closed:
   the whole sign-off run.
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Detailed routing of run R7 has not converged (the first pass left 49,260
-  violations and used 46 GB), so fill, GDS, the
+- Detailed routing of run R7 has not converged (49,260 violations after the
+  first pass, 8,468 after the second; 46 GB), so fill, GDS, the
   hand-off views, the ECO stage and the whole sign-off run have not run on
   the real design. `make signoff` has not yet
   been run from a clean checkout in one go; every stage was run through make
