@@ -12,8 +12,8 @@ tree and propagated clocks on global-route parasitics after it, scan
 flip-flops, clock gates, 5% OCV and 33 ps uncertainty. Hold is the worst of
 the SS and FF corners. Overflow and DRC count are given once the run
 reached global and detailed routing; R7's DRC count is the detailed
-router's after its second pass, and its slack is from global routing. Area is the standard-cell area; the 20
-macros add 13,804 um2 (Liberty area). A record of each run follows the table.
+router's after its second pass, and its slack is from global routing. Area
+is the standard-cell area; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
 Run  Record                      Stage reached    WNS (ps)    TNS (ns)     Hold      Overflow  DRC    Area (um2)
