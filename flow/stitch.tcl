@@ -187,6 +187,50 @@ proc u_order {insts from_south} {
                    [serpentine [lrange $sorted $half end] [expr {!$from_south}]]]
 }
 
+# The clock gate that a flip-flop's clock comes through, or "" for a
+# flip-flop on the ungated tree. Flip-flops of one gate share a branch of the
+# clock tree, while two gates' branches can arrive up to 100 ps apart, so
+# that a scan step between them is a hold miss.
+proc clock_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        set found [driver $net]
+        if {[lindex $found 0] ne "inst"} {
+            return ""
+        }
+        set inst [lindex $found 1]
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# A chain's order kept within clock-gate groups: each group's flip-flops stay
+# in the order given and follow one another, and the groups come in the
+# order of their mean place in it, so that a chain leaves each gate's branch
+# about once and still runs along its strip.
+proc gate_grouped {order} {
+    set members {}
+    set places {}
+    set index 0
+    foreach flop $order {
+        set gate [clock_gate $flop]
+        dict lappend members $gate $flop
+        dict lappend places $gate $index
+        incr index
+    }
+    set keyed {}
+    dict for {gate indices} $places {
+        lappend keyed [list [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}] $gate]
+    }
+    set grouped {}
+    foreach item [lsort -real -index 0 $keyed] {
+        lappend grouped {*}[dict get $members [lindex $item 1]]
+    }
+    return $grouped
+}
+
 # clk: seven strips of equal count, west to east, with pins on the south edge
 set keyed {}
 foreach inst [dict get $flops clk] {
@@ -201,11 +245,11 @@ set chains {}
 for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
     set first [expr {$chain * $count / $scan_chains_clk}]
     set last  [expr {($chain + 1) * $count / $scan_chains_clk - 1}]
-    dict set chains $chain [u_order [lrange $sorted $first $last] 1]
+    dict set chains $chain [gate_grouped [u_order [lrange $sorted $first $last] 1]]
 }
 
 # pclk: one chain with its pins on the north edge
-dict set chains $scan_chain_pclk [u_order [dict get $flops pclk] 0]
+dict set chains $scan_chain_pclk [gate_grouped [u_order [dict get $flops pclk] 0]]
 
 # Each synchronizer takes the place of its last stage
 foreach stages $synchronizers {
@@ -239,7 +283,7 @@ proc port_net {name} {
 }
 
 set report [open $stage_dir/stitch.chains.rpt w]
-puts $report [format "%-6s %7s %10s  %s" chain flops length_um "first .. last"]
+puts $report [format "%-6s %7s %10s %10s  %s" chain flops length_um gate_steps "first .. last"]
 dict for {chain order} $chains {
     set scan_in  [port_net scan_in\[$chain\]]
     set scan_out [port_net scan_out\[$chain\]]
@@ -250,6 +294,7 @@ dict for {chain order} $chains {
         $scan_in connect $net
     }
     set length 0
+    set steps 0
     set previous {}
     foreach flop $order {
         set si [$flop findITerm SI]
@@ -259,6 +304,9 @@ dict for {chain order} $chains {
             lassign [center $previous] x0 y0
             lassign [center $flop] x1 y1
             incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {[clock_gate $previous] ne [clock_gate $flop]} {
+                incr steps
+            }
         }
         set net [[$flop findITerm QN] getNet]
         set previous $flop
@@ -279,8 +327,8 @@ dict for {chain order} $chains {
         odb::dbNet_destroy $tie
     }
 
-    puts $report [format "%-6d %7d %10.1f  %s .. %s" $chain [llength $order] \
-        [expr {$length / double([$block getDefUnits])}] [[lindex $order 0] getName] [$previous getName]]
+    puts $report [format "%-6d %7d %10.1f %10d  %s .. %s" $chain [llength $order] \
+        [expr {$length / double([$block getDefUnits])}] $steps [[lindex $order 0] getName] [$previous getName]]
 }
 close $report
 
