@@ -51,7 +51,7 @@ route: grt
 # parasitics, one session a mode.
 .PHONY: finish
 finish: route
-	@$(STAGE) finish flow/finish.tcl flow/extract.tcl $(TIMING) $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/drt.odb -- \
+	@$(STAGE) finish flow/finish.tcl flow/netlist.tcl flow/extract.tcl $(TIMING) $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/drt.odb -- \
 	    '$(OPENROAD) flow/finish.tcl && \
 	     EXTRACT_DB=$$STAGE_DIR/final.odb EXTRACT_SPEF=$$STAGE_DIR/final.spef $(OPENROAD) flow/extract.tcl && \
 	     for mode in func shift; do \
@@ -64,7 +64,7 @@ finish: route
 
 .PHONY: eco
 eco: finish
-	@$(STAGE) eco flow/eco.tcl flow/extract.tcl $(TIMING) $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef -- \
+	@$(STAGE) eco flow/eco.tcl flow/netlist.tcl flow/extract.tcl $(TIMING) $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef -- \
 	    '$(OPENROAD) flow/eco.tcl && \
 	     for mode in func shift; do \
 	         TIMING_DB=$$STAGE_DIR/eco.odb TIMING_SPEF=$$STAGE_DIR/eco.spef TIMING_MODE=$$mode $(OPENROAD) $(TIMING) || exit 1; \
@@ -96,7 +96,7 @@ gds: $(LAYOUT_STAGE)
 
 .PHONY: views
 views: $(LAYOUT_STAGE)
-	@$(STAGE) views flow/views.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/$(LAYOUT).odb $(FLOW_BUILD)/$(LAYOUT).spef -- \
+	@$(STAGE) views flow/views.tcl flow/netlist.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/$(LAYOUT).odb $(FLOW_BUILD)/$(LAYOUT).spef -- \
 	    'for view in abstract func shift slow fast; do \
 	         VIEW=$$view VIEW_DB=$(FLOW_BUILD)/$(LAYOUT).odb VIEW_SPEF=$(FLOW_BUILD)/$(LAYOUT).spef \
 	             $(OPENROAD) flow/views.tcl || exit 1; \

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/netlist.tcl
 
 set ::clock_tree_built 1
 load_stage $build/final.odb
@@ -103,9 +104,10 @@ if {$setup + $hold + $electrical} {
 # Result
 # ------------------------------------------------------------------------------
 
+puts "eco: [rename_clashing_nets] nets renamed that shared an instance's name"
 write_db $stage_dir/eco.odb
 write_def $stage_dir/eco.def
-write_verilog $stage_dir/eco.v
+write_logical_verilog $stage_dir/eco.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

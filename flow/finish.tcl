@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/netlist.tcl
 
 read_timing_views
 read_db $build/drt.odb
@@ -28,8 +29,11 @@ check_macros
 
 report_utilization final
 
+# Net names that clash with instance names would break the written netlist
+puts "finish: [rename_clashing_nets] nets renamed that shared an instance's name"
+
 # The database and DEF are written before any extraction, which drops the
 # router's patches.
 write_db $stage_dir/final.odb
 write_def $stage_dir/final.def
-write_verilog $stage_dir/final.v
+write_logical_verilog $stage_dir/final.v

@@ -6,6 +6,7 @@
 # mode's SDC), slow or fast (that corner's Liberty model and SPEF).
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/netlist.tcl
 
 set view $::env(VIEW)
 set spef $::env(VIEW_SPEF)
@@ -19,8 +20,7 @@ switch $view {
 
         read_db $::env(VIEW_DB)
         write_abstract_lef -bloat_occupied_layers $stage_dir/remapper.lef
-        write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
-            FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $stage_dir/remapper.v
+        write_logical_verilog $stage_dir/remapper.v
     }
 
     func -
