@@ -45,7 +45,7 @@ started=$SECONDS
 
 # The kit's own UDP models, which keep X through flip-flops and latches
 python3 "$root/scripts/gate_cells.py" --kit "$platform/verilog/stdcell" \
-    --clock-gate "$root/tb/models/ICGx1_ASAP7_75t_L.v" \
+    --clock-gate "$root/tb/models/ICGx1_ASAP7_75t_L.v" --clock-to-q 0.01 \
     --out "$work/cells.v" || fail "cell models"
 models=("$work/cells.v" "$root/tb/models/fakeram_256x64.v")
 

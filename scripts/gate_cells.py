@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--kit", required=True, help="ASAP7 verilog/stdcell folder")
     parser.add_argument("--clock-gate", required=True, help="ICGx1_ASAP7_75t_L model")
     parser.add_argument("--sequential", help="two-state sequential models (Verilator)")
+    parser.add_argument("--clock-to-q", type=float, default=0.0,
+                        help="output delay of the kit's flip-flops and latches, ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -72,6 +74,20 @@ def main():
         sys.exit(f"gate_cells: no ICGx1_ASAP7_75t_L in {args.clock_gate}")
     for cell in [name for name in kit_modules(pathlib.Path(args.kit))[0] if name.startswith("ICG")]:
         modules[cell] = gate.group(0).replace("ICGx1_ASAP7_75t_L", f"{cell}_ASAP7_75t_R")
+
+    # In a zero-delay simulation the clock tree's buffers are ordered only by
+    # events, so a flip-flop on an early branch could change its output before
+    # the edge reaches a flip-flop on a late branch, which would then take the
+    # new value. A small output delay on every flip-flop and latch lets the
+    # edge reach all sinks first, as the hold timing of the layout does.
+    if args.clock_to_q > 0:
+        output = re.compile(r"\bbuf \((QN?), (int_fwire_IQN?)\);")
+        for cell, body in modules.items():
+            if "altos_dff" in body or "altos_latch" in body:
+                body, count = output.subn(rf"buf #({args.clock_to_q}) (\1, \2);", body)
+                if count == 0:
+                    sys.exit(f"gate_cells: no output buffer found in {cell}")
+                modules[cell] = body
 
     lines = ["`timescale 1ns/1ps", ""]
     lines += [body + "\n" for body in primitives.values()]

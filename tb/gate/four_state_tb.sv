@@ -121,8 +121,13 @@ module four_state_tb;
     if (main_checking && $isunknown(main_controls))
       error($sformatf("host_req_ready %b media_req_valid %b media_ack_ready %b",
                       host_req_ready, media_req_valid, media_ack_ready));
+    // Each field is tested on its own. With the concatenation as the
+    // argument, Icarus reported an unknown at a negative edge where the
+    // waveform shows every field known for 546 ps, in some builds of the same
+    // sources and not in others.
     if (main_checking && media_req_valid === 1'b1
-        && $isunknown({media_req_opcode, media_req_addr, media_req_region, media_req_tag}))
+        && ($isunknown(media_req_opcode) || $isunknown(media_req_addr)
+            || $isunknown(media_req_region) || $isunknown(media_req_tag)))
       error($sformatf("media request fields unknown: opcode %b region %b tag %h addr %h",
                       media_req_opcode, media_req_region, media_req_tag, media_req_addr));
   end
