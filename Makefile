@@ -43,7 +43,7 @@ SIGNOFF_NETLIST := $(FLOW_BUILD)/$(LAYOUT).v
 
 signoff: gds views
 	@status=0; \
-	$(MAKE) --no-print-directory check-backend || status=1; \
+	$(MAKE) --no-print-directory -k check-backend || status=1; \
 	tclsh scripts/check_no_256x128.tcl $(FLOW_BUILD)/synth.v $(SIGNOFF_NETLIST) $(FLOW_BUILD)/$(LAYOUT).gds || status=1; \
 	NETLIST=$(SIGNOFF_NETLIST) bash scripts/scan_shift_sim.sh || status=1; \
 	NETLIST=$(SIGNOFF_NETLIST) bash scripts/four_state_sim.sh || status=1; \

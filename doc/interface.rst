@@ -47,7 +47,10 @@ scan_out[7:0] out    scan chain outputs, 0 until scan is inserted
 ============  =====  =====================================================
 
 Chains 0 to 6 hold the flip-flops of ``clk`` and chain 7 those of ``pclk``.
-In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. Once
+scan is inserted, each ``scan_out`` bit is the inverted or true output of its
+chain's last flip-flop in every mode, so it toggles in functional mode and
+carries no meaning there; integration must leave it unused outside test.
 
 2.2 Host requests
 -----------------

@@ -271,7 +271,10 @@ module remapper_tb;
       model.check(!media_ack_ready, "media_ack_ready high during main reset");
       model.check(!media_req_valid, "media_req_valid high during main reset");
     end
-    if (rst_n && prst_n) model.check(scan_out == 8'h00, $sformatf("scan_out is %h in functional mode", scan_out));
+    // scan_out is not judged here: the RTL ties it low, and once scan is
+    // inserted it carries each chain's last flip-flop, in functional mode
+    // too (Remapper interface specification, section 2.1). The scan shift
+    // simulation of the netlist judges it.
   end
 
   always @(posedge pclk) begin
