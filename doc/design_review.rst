@@ -110,11 +110,14 @@ The findings are listed below.
      - skew, insertion and slew targets broken
      - A leaf buffer per macro pair, balanced as a sink. About 3,000 hold
        cells at the macro inputs, included in the area estimate.
-     - Not covered by the testbench. Run R7 builds the leaf buffers, hung
-       15 ps ahead of the register mean, and the hold cells. The tree misses
-       both limits there: insertion delay and skew are set by the
-       write-data store's gated trees (runs/r05_clock_tree.rst), so the
-       clock targets stay open.
+     - Not covered by the testbench. Runs R7 and R8 build the leaf
+       buffers, hung 15 ps ahead of the register mean, and the hold cells.
+       On R8's routed and extracted database the tree misses both limits
+       (464.7 ps of insertion and 139.6 ps of skew at SS, 99.4 ps of skew
+       at FF): insertion delay and skew are set by the write-data store's
+       gated trees and the depth of the ungated tree
+       (runs/r06_scan_groups.rst, runs/r07_routed.rst), so the clock
+       targets stay open.
    * - DR-10
      - A replay after a correctable error leaves at edge 9 or later, and the
        reads behind it are replayed too.
@@ -130,8 +133,9 @@ The findings are listed below.
      - SLVT is a dont-use cell in synthesis and allowed only in repair. The
        share is checked after every stage.
      - SLVT share script ``flow/slvt_share.tcl`` after every stage of run
-       R7: 0% up to scan stitching, 1.0% after repair, 2.9% after the
-       clock tree. After routing (open).
+       R8: 0% up to scan stitching, 1.0% after repair, 3.1% after the
+       clock tree, 3.2% after global and detailed routing and in the final
+       database: passed.
    * - DR-12
      - The egress credit loop of 8 cycles had 8 entries. One more register on
        the return path gives 88.9% acceptance (51.2 GB/s).
@@ -199,8 +203,11 @@ The findings are listed below.
        release both reach the logic at a clock edge as timed paths. Their
        latency lies within the minimum reset length.
      - Run ``test=review3``, test ``reset_phase_sweep``, and run
-       ``test=resets``: passed. Netlist timing of the reset paths
-       (open).
+       ``test=resets``: passed. Netlist timing of the reset paths, read
+       in an OpenROAD session on run R8's routed database and its SPEF
+       (mode func) from the last stage of each of the three synchronizers:
+       worst setup +47.2 ps (SS), worst hold +15.7 ps (FF): met. The
+       sign-off run times the same paths among all others.
    * - DR-18
      - A read of a line on which a write is parked is parked behind it and
        waits for the copy to finish, which has no bound in cycles.

@@ -64,6 +64,13 @@ modes  = ["func"]
 reason = "the APB reset also holds the main end of the register handshake idle, through a synchronizer in the clk domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["prst_n"]
+to     = ["u_apb_reset.stage"]
+modes  = ["func"]
+reason = "the APB reset enters its own domain through the three-flop reset synchronizer of pclk, so that both its assertion and its release reach the logic on a pclk edge"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb.bridge_write", "u_apb.bridge_addr", "u_apb.bridge_wdata"]
 reason = "request fields held by the APB domain while bridge_req is high, taken in the clk domain when the synchronized request rises"

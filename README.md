@@ -10,26 +10,36 @@ home. It is one flat level, `remapper`, on the ASAP7 kit, with 20
 `fakeram_256x64` macros (16 for an eight-bank, two-way indirection table and 4
 for the free lists), a 900 MHz main clock and a 100 MHz APB clock.
 
-![Layout by unit](runs/layout_placed.png)
+![Layout by unit](runs/layout_routed.png)
 
-The picture shows the placed design (run R7): the table and free-list macros
-in two rows (grey), the egress and write-data store (blue) at the east end,
-the table banks (orange) along both rows, the walker (green), region table
-(brown) and parking queue (pink).
+The picture shows the routed design (run R8): the table and free-list
+macros in two rows (grey), the egress and write-data store (blue) at the
+east end, the table banks (orange) along both rows, the walker (green),
+region table (brown) and parking queue (pink).
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit ed4a347,
-doc/spec.rst section 14). Run R7 takes it through synthesis, placement with
-scan, the clock tree and global routing with no overflow. Its detailed
-routing left 49,260 violations after its first pass (50 minutes on 14
-threads, 46 GB) and 8,468 after the second (82 minutes), and was in its
-third pass when this was written; GDS and the whole sign-off run are
-therefore not done.
+doc/spec.rst section 14). Run R8 takes it from the committed files through
+synthesis, placement with scan, the clock tree, global and detailed routing
+with no violation, fill, extraction, GDS and the hand-off views, and has
+been through one whole sign-off run in modes `func` and `shift` at the SS,
+TT and FF corners (`make signoff`). Every miss is listed in signoff/pending.
+The main misses are setup (-43.5 ps) and hold (-19.8 ps) after routing,
+2,095 pins over the slew limit, the clock tree's insertion delay and skew,
+and two width markers on the clock trunk; the ECO stage that repairs the
+timing was still routing when these figures were taken.
 
-The function figures come from `make test` on commit ed4a347. The layout
-figures come from run R7, whose RTL is the frozen RTL of commit ed4a347 and
-whose constraints are those of commit 6ef474d; runs/runs.rst lists every run.
+The bench figures come from `signoff run --only design,bench` on commit
+9cebdab; coverage and mutants were last judged in run R8's whole sign-off
+run, whose bench (commit 423835a) still held the scan_out assertion that
+commit 9cebdab removed. The layout and sign-off figures come from run R8:
+RTL of commit ed4a347, flow of commit 84ad4a4, run by `make gds` and
+`make signoff` with 8 threads; power, IR drop and the gate simulations were
+run again (`--only power,ir,gatesim`) with the bench of commit 9cebdab, and
+crossings with the entry for the APB reset synchronizer added after the
+whole run. runs/runs.rst lists every run, runs/r07_routed.rst records R8's
+routing and sign-off.
 
 Targets against measured results are listed below.
 
@@ -40,19 +50,21 @@ Targets against measured results are listed below.
 | testbench runs | all pass | 12 of 12 (16 items) | `make test` |
 | line and branch coverage | 90% | 99.1% / 97.2% | `make test` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make test` |
-| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -18.3 ps (TNS -0.16 ns) | run R7 |
-| shift mode at SS, placed | met | +1,621 ps | run R7 |
-| SLVT share | at most 32% of cells | 0% to stitching, 1.0% after repair, 2.9% after the clock tree | run R7, `flow/slvt_share.tcl` |
-| starting utilization | 53% | 51.9% at the floorplan, 60.2% after the clock tree, 63.0% after global routing | run R7, `scripts/utilization_check.tcl` |
-| no 256x128 in netlist | none | none after synthesis | `scripts/check_no_256x128.tcl` |
-| scan chains | every chain shifts | 8 of 8 on the stitched netlist | run R7, `scripts/scan_shift_sim.sh` |
-| control outputs known after reset | no X | none on the stitched netlist | run R7, `scripts/four_state_sim.sh` |
-| cells | about 50,000 (estimate) | 112,506 after synthesis, 116,448 after repair | run R7 |
-| global routing overflow | none | none | run R7 |
-| detailed routing violations | none | 49,260 after the first pass, 8,468 after the second, not converged | run R7 |
-| clock insertion / skew at SS | 350 / 80 ps | 467.7 / 135.2 ps at placement parasitics, missed | run R6, `scripts/clock_tree_check.tcl` |
-| static IR drop | 2% per rail | not yet measured | |
-| setup and hold at SS and FF, signed off | met | setup -2.4 ps, hold -26.8 ps at global route, not signed off | run R7 |
+| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -17.4 ps (TNS -0.16 ns) | run R8 |
+| setup at SS, func, routed | met | -43.5 ps (389 endpoints, TNS -5.6 ns) | run R8, sign-off `slack` |
+| hold, routed | met | -8.8 ps SS, -19.8 ps FF (245 endpoints) | run R8, sign-off `slack` |
+| shift mode, routed | met | setup +1,629 ps; hold as func | run R8 |
+| SLVT share | at most 32% of cells | 0% to stitching, 1.0% after repair, 3.1% after the clock tree, 3.2% routed | run R8, `flow/slvt_share.tcl` |
+| starting utilization | 53% | 51.9% at the floorplan, 59.0% after the clock tree, 59.1% routed | run R8, `scripts/utilization_check.tcl` |
+| no 256x128 in netlist and GDS | none | none in the synthesised and final netlists and the GDS | run R8, `scripts/check_no_256x128.tcl` |
+| scan chains | every chain shifts | 8 of 8 on the final netlist | run R8, `scripts/scan_shift_sim.sh` |
+| control outputs known after reset | no X | none on the final netlist | run R8, `scripts/four_state_sim.sh` |
+| cells | about 50,000 (estimate) | 112,506 after synthesis, 128,018 routed | run R8 |
+| global routing overflow | none | none | run R8 |
+| detailed routing violations | none | none after 7 passes (2 h 58 min) | run R8 |
+| DRC (sign-off deck) | none | 2 markers of M6.W.3 on the clock trunk | run R8, sign-off `drc` |
+| clock insertion / skew at SS | 350 / 80 ps | 464.7 / 139.6 ps; FF 323.6 / 99.4 ps (extracted), missed | run R8, `scripts/clock_tree_check.tcl` |
+| static IR drop | 2% per rail | see below | run R8, sign-off `ir` |
 
 ## Closed and open
 
@@ -64,29 +76,54 @@ Closed:
 - Full-size RTL (NUM_REGIONS = 32), frozen at commit ed4a347, and the
   self-checking testbench with its reference model; bench, coverage and all
   50 mutants pass, coverage is part of CI.
-- Placement within 5% of the period: -18.3 ps at SS after repair (run R7).
+- Placement within 5% of the period: -17.4 ps at SS after repair (run R8).
 - Constraints for `func` and `shift`, the build-time macro list without
   `fakeram_256x128`, scan chains in both clock domains stitched by location
-  with `[[inserted]]` entries, the clock-domain crossings listed for
-  sign-off, and the flow through global routing with no overflow.
+  within clock-gate groups, with `[[inserted]]` entries, and the clock-domain
+  crossings listed for sign-off.
+- The layout to GDS: clock tree with its trunk and macro leaf buffers,
+  global routing with no overflow, detailed routing with no violation, fill,
+  extraction, GDS and the hand-off views, all from `make signoff` (run R8),
+  and one whole sign-off run in both modes with every miss in
+  signoff/pending.
 - The project's own checks, each seen to fail on a bad input
-  (runs/checks.rst), and `make signoff`, which chains every stage, check and
-  the whole sign-off run.
+  (runs/checks.rst), run by `make signoff`: on run R8 the scan shift
+  simulation, the four-state simulation, utilization, SLVT share and the
+  256x128 check pass, and the clock check fails (below).
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Detailed routing of run R7 has not converged (49,260 violations after the
-  first pass, 8,468 after the second; 46 GB), so fill, GDS, the
-  hand-off views, the ECO stage and the whole sign-off run have not run on
-  the real design. `make signoff` has not yet
-  been run from a clean checkout in one go; every stage was run through make
-  from the committed scripts.
+- Setup and hold after routing (run R8, extracted): setup -43.5 ps at SS
+  (389 endpoints), hold -8.8 ps at SS and -19.8 ps at FF (245 endpoints),
+  the same in shift. The ECO stage (`make eco`, `LAYOUT=eco`) repairs them
+  on the routed database: on R8 it fixed setup to +0.7 ps and inserted 543
+  hold buffers on estimated parasitics, but its detailed routing had not
+  finished when these figures were taken, so no ECO result is signed off.
+- 2,095 pins over the slew limit at SS, worst 1.6 ns on a net of the region
+  table, and 68 APB ports with no buffer between the port and logic
+  (sign-off `electrical`).
+- Two DRC markers of rule M6.W.3 on the clock trunk, whose non-default rule
+  doubles the M6 width to an even multiple of the minimum (sign-off `drc`,
+  which ran on 131 of the die's 651 windows).
+- The sign-off `rtl` check reads 8,743 of 25,637 registers' next states as
+  different from the RTL, while `equiv` proves the final netlist equal to
+  the synthesised one and `gatesim` passes every bench run on both
+  netlists; 19 RTL and 110 netlist registers have no partner, so the
+  register matching is the first thing to examine.
+- The whole run has not been recorded in runs/signoff.csv (`record`).
 - The clock tree misses its insertion delay (350 ps) and skew (80 ps)
-  targets: the 18 clock gates of the write-data store, 512 flip-flops each at
-  the east end, arrive late (runs/r05_clock_tree.rst). The skew makes scan
-  hold repair insert about 39,000 buffers. Splitting those gates and
-  keeping scan chains inside one gated branch are the next steps.
-- The cell count is about twice the 50,000-cell estimate (runs R1 and R7);
+  targets: 464.7 ps and 139.6 ps at SS on the routed database of run R8. The
+  write-data store's 18 gated trees of 512 flip-flops hang at different
+  depths, and the trunk from the southwest corner and the six levels of the
+  ungated tree already reach about 420 ps (runs/r06_scan_groups.rst).
+- The cell count is about twice the 50,000-cell estimate (runs R1 and R8);
   the storage that the plan's buffer depths require dominates.
+- Detailed routing holds about 45 GB for 2 h 58 min on 8 threads, so
+  `make signoff` needs a machine of 48 GB with swap.
+- Run R8 began from an empty build folder and ran every stage through make,
+  in two invocations (`make gds`, then `make signoff`, which reused the
+  cached stages); `make signoff` has not yet run from a clean checkout in a
+  single invocation, and its own failures (the clock check) make the target
+  fail.
 - A double-bit error in a LIVE entry of a region whose ID the error hit can
   leave that region's live count above zero, so the region would not return
   to IDLE (Remapper interface specification, section 8.4).
