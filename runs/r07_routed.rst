@@ -111,7 +111,9 @@ gatesim        the 12 runs on the synthesised netlist pass; all 12 on the
                0, which holds only before scan insertion. With that check
                removed (commit 9cebdab) all 24 pass
 power          failed on the same bench check; passes with commit 9cebdab
-ir             failed on the same bench check; run again with commit 9cebdab
+ir             failed on the same bench check; with commit 9cebdab passes at
+               1.97% (13.8 mV) of drop, 130.6 mW of power on the workload
+               (111.6 mW of it in the macros)
 drc            2 markers of M6.W.3 on the clock trunk (131 of 651 windows)
 rtl            8,743 of 25,637 registers' next states differ from the RTL,
                96 of 1,500 macro inputs undecided

@@ -64,7 +64,7 @@ Targets against measured results are listed below.
 | detailed routing violations | none | none after 7 passes (2 h 58 min) | run R8 |
 | DRC (sign-off deck) | none | 2 markers of M6.W.3 on the clock trunk | run R8, sign-off `drc` |
 | clock insertion / skew at SS | 350 / 80 ps | 464.7 / 139.6 ps; FF 323.6 / 99.4 ps (extracted), missed | run R8, `scripts/clock_tree_check.tcl` |
-| static IR drop | 2% per rail | see below | run R8, sign-off `ir` |
+| static IR drop | 2% per rail | 1.97% (13.8 mV), fed over the 14 M9 pin straps of each rail, at 130.6 mW on the workload | run R8, sign-off `power` and `ir` |
 
 ## Closed and open
 
