@@ -30,10 +30,10 @@ The main misses are setup (-43.5 ps) and hold (-19.8 ps) after routing,
 and two width markers on the clock trunk; the ECO stage that repairs the
 timing was still routing when these figures were taken.
 
-The bench figures come from `signoff run --only design,bench` on commit
-9cebdab; coverage and mutants were last judged in run R8's whole sign-off
-run, whose bench (commit 423835a) still held the scan_out assertion that
-commit 9cebdab removed. The layout and sign-off figures come from run R8:
+The function figures come from the checks of `make test` (lock, design,
+bench, coverage, mutants) on the sources of commit 65e0e7e, whose bench no
+longer holds the scan_out assertion that run R8's whole sign-off run still
+used (commit 423835a). The layout and sign-off figures come from run R8:
 RTL of commit ed4a347, flow of commit 84ad4a4, run by `make gds` and
 `make signoff` with 8 threads; power, IR drop and the gate simulations were
 run again (`--only power,ir,gatesim`) with the bench of commit 9cebdab, and
