@@ -121,6 +121,12 @@ electrical     2,095 pins over the slew limit at SS, worst 1.6 ns; 68 APB
                ports without a buffer
 slack          setup -43.5 ps (389 endpoints), hold -19.8 ps at FF
                (245 endpoints)
+clocks         clock slew 107.9 ps at TT (limit 60) on a write-data store
+               flip-flop, 182 of 25,793 clock pins over, in both modes
+placement      pass (pending row)
+sdc            pass
+constrained    pass
+exceptions     pass
 crossings      one unlisted crossing, ``prst_n`` into the pclk reset
                synchronizer, which is now listed; passes on its own run
 =============  =============================================================

@@ -111,7 +111,9 @@ Open (listed in signoff/pending where `signoff` judges them):
   register matching is the first thing to examine.
 - The whole run has not been recorded in runs/signoff.csv (`record`).
 - The clock tree misses its insertion delay (350 ps) and skew (80 ps)
-  targets: 464.7 ps and 139.6 ps at SS on the routed database of run R8. The
+  targets: 464.7 ps and 139.6 ps at SS on the routed database of run R8,
+  and 182 clock pins of the write-data store exceed the 60 ps clock slew
+  limit at TT (107.9 ps at worst, sign-off `clocks`). The
   write-data store's 18 gated trees of 512 flip-flops hang at different
   depths, and the trunk from the southwest corner and the six levels of the
   ungated tree already reach about 420 ps (runs/r06_scan_groups.rst).
