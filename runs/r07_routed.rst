@@ -75,9 +75,15 @@ The ECO stage read the routed database with its SPEF and found 379 setup,
 250 hold and 2,170 slew, capacitance or fanout violations. Setup repair
 (77 cells resized, 2 cloned) ended at +0.7 ps on estimated parasitics, hold
 repair inserted 543 buffers, and 751 cells were added or resized in all.
-Its detailed routing of the changed nets had run for over an hour, in its
-first pass with 5,875 violations, when these records were written, so
-there is no ECO database yet.
+The wires of every net on a changed cell were removed and the router run
+again. Its passes reroute the whole block: the first took 72 minutes
+(7,250 violations), the second 66 minutes (1,346), and the third stopped
+after 12 minutes with DRT-1231, a pin without an access point
+(``u_bank[5]/buffer_entry[162]`` D), on a net that the ECO had not touched.
+So there is no ECO database. The wires of such a pin's net must be removed
+too before the router runs again, and at this size an ECO that reroutes the
+block costs as much as detailed routing itself, so timing has to be closed
+before routing as far as it can.
 
 Whole sign-off run
 ==================
@@ -127,6 +133,21 @@ placement      pass (pending row)
 sdc            pass
 constrained    pass
 exceptions     pass
+routing        pass (pending row): the router's checker and the trace of
+               all wires find no violation, open or short
+goals          pass
+levels         not applicable (no hardened block)
+faults         not applicable (no fault listed)
+record         no row in runs/signoff.csv yet
 crossings      one unlisted crossing, ``prst_n`` into the pclk reset
                synchronizer, which is now listed; passes on its own run
 =============  =============================================================
+
+The run's verdict was SIGNOFF FAIL: the checks that failed did so only on
+stale rows of the pending list, which are removed since, and the rest are
+open. Its figures::
+
+    synth_cells=1.1251e+05 die_area_um2=61147 core_area_um2=58988
+    cell_area_um2=20569 wire_length_um=1.5995e+06 period_ns=1.111
+    setup_slack_ns=-0.043461 hold_slack_ns=-0.019825
+    timed_endpoints=1.0749e+05 exceptions=12 excepted_endpoints=348

@@ -27,8 +27,9 @@ been through one whole sign-off run in modes `func` and `shift` at the SS,
 TT and FF corners (`make signoff`). Every miss is listed in signoff/pending.
 The main misses are setup (-43.5 ps) and hold (-19.8 ps) after routing,
 2,095 pins over the slew limit, the clock tree's insertion delay and skew,
-and two width markers on the clock trunk; the ECO stage that repairs the
-timing was still routing when these figures were taken.
+and two width markers on the clock trunk. The ECO stage that repairs the
+timing on the routed database stopped in its detailed routing (DRT-1231),
+so no ECO result exists.
 
 The function figures come from the checks of `make test` (lock, design,
 bench, coverage, mutants) on the sources of commit 65e0e7e, whose bench no
@@ -61,7 +62,7 @@ Targets against measured results are listed below.
 | control outputs known after reset | no X | none on the final netlist | run R8, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 112,506 after synthesis, 128,018 routed | run R8 |
 | global routing overflow | none | none | run R8 |
-| detailed routing violations | none | none after 7 passes (2 h 58 min) | run R8 |
+| detailed routing violations | none | none after 7 passes (2 h 58 min); sign-off `routing` finds no violation, open or short | run R8 |
 | DRC (sign-off deck) | none | 2 markers of M6.W.3 on the clock trunk | run R8, sign-off `drc` |
 | clock insertion / skew at SS | 350 / 80 ps | 464.7 / 139.6 ps; FF 323.6 / 99.4 ps (extracted), missed | run R8, `scripts/clock_tree_check.tcl` |
 | static IR drop | 2% per rail | 1.97% (13.8 mV), fed over the 14 M9 pin straps of each rail, at 130.6 mW on the workload | run R8, sign-off `power` and `ir` |
@@ -96,8 +97,11 @@ Open (listed in signoff/pending where `signoff` judges them):
   (389 endpoints), hold -8.8 ps at SS and -19.8 ps at FF (245 endpoints),
   the same in shift. The ECO stage (`make eco`, `LAYOUT=eco`) repairs them
   on the routed database: on R8 it fixed setup to +0.7 ps and inserted 543
-  hold buffers on estimated parasitics, but its detailed routing had not
-  finished when these figures were taken, so no ECO result is signed off.
+  hold buffers on estimated parasitics, but its detailed routing rerouted
+  the whole block for 2 h 30 min and then stopped with DRT-1231 on a pin of
+  a net it had not touched (runs/r07_routed.rst). The stage must also
+  remove the wires of such nets, and timing has to be closed before
+  routing as far as it can.
 - 2,095 pins over the slew limit at SS, worst 1.6 ns on a net of the region
   table, and 68 APB ports with no buffer between the port and logic
   (sign-off `electrical`).
