@@ -36,7 +36,7 @@ cts: $(CTS_AFTER)
 
 .PHONY: grt route
 grt: cts
-	@$(STAGE) grt flow/grt.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts.odb -- \
+	@$(STAGE) grt flow/grt.tcl flow/clock_slew.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts.odb -- \
 	    '$(OPENROAD) flow/grt.tcl'
 
 route: grt

@@ -414,10 +414,12 @@ foreach iterm $roots {
     $iterm connect $net
 }
 
-# Double width and spacing on M6 and M7, where the trunk runs, keep its
-# resistance and coupling low. The via stacks below keep the default width,
-# since double-width M4 and M5 landings break the rectangle-only rule.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing on M6 and M7, where the trunk runs, keeps its coupling low.
+# The width stays the minimum: M6.W.3 forbids an M6 width that is an even
+# multiple of the minimum, and the double width gave two markers at the
+# trunk's end in run R8. The trunk's hops are short enough for the minimum
+# width's resistance.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 assign_ndr -ndr clock_trunk -net [$clk_net getName]
 foreach buffer $trunk {
     assign_ndr -ndr clock_trunk -net [[[$buffer findITerm Y] getNet] getName]

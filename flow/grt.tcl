@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_slew.tcl
 
 set ::clock_tree_built 1
 load_stage $build/cts.odb
@@ -15,8 +16,13 @@ set_propagated_clock [all_clocks]
 
 # scan_en is left free, as in the clock tree stage, so that its buffer tree
 # and the scan paths are repaired too
-set hold_margin 10.0
-set tns_share   25
+# Run R8 lost 6 ps of hold at SS and 20 at FF from the placement estimate to
+# the extracted routing (-13.4 ps at global route after a 10 ps margin, -19.8
+# ps at sign-off), and 35 ps of setup from global route to sign-off. The
+# margins below cover those losses.
+set hold_margin  20.0
+set setup_margin 20.0
+set tns_share    25
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
@@ -46,14 +52,25 @@ global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $stage_dir/grt.congestion.rpt
 
 # ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# The limit at SS stands below sign-off's 60 ps at TT: on run R8's worst
+# store register, sign-off read 108 ps at TT where the flow's extraction read
+# 102 ps at SS.
+set clock_slew_limit 55.0
+estimate_parasitics -global_routing
+clock_slew::repair $clock_slew_limit 3
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns $tns_share -max_utilization 80
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -max_utilization 80
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/grt.incremental.rpt
 
