@@ -57,10 +57,11 @@ global_route -congestion_iterations 100 -verbose \
 
 # The limit at SS stands below sign-off's 60 ps at TT: on run R8's worst
 # store register, sign-off read 108 ps at TT where the flow's extraction read
-# 102 ps at SS.
+# 102 ps at SS. One round only: on R8's database a second round found 670
+# nets over the limit where the first had found 372, and a third 1,243.
 set clock_slew_limit 55.0
 estimate_parasitics -global_routing
-clock_slew::repair $clock_slew_limit 3
+clock_slew::repair $clock_slew_limit 1
 
 # ------------------------------------------------------------------------------
 # Repair
