@@ -55,11 +55,15 @@ global_route -congestion_iterations 100 -verbose \
 # Clock slew
 # ------------------------------------------------------------------------------
 
-# The limit at SS stands below sign-off's 60 ps at TT: on run R8's worst
-# store register, sign-off read 108 ps at TT where the flow's extraction read
-# 102 ps at SS. One round only: on R8's database a second round found 670
-# nets over the limit where the first had found 372, and a third 1,243.
-set clock_slew_limit 55.0
+# The limit is read at SS on global-route parasitics, which are far from
+# sign-off's extracted TT for some nets and close for others. In run R8 the
+# store register that sign-off found at 108 ps at TT read about 100 ps here,
+# while 372 clock nets read over 55 ps here and sign-off found only 182 pins
+# over 60 ps. A split below 75 ps would mostly shift register clocks after
+# hold repair. One round only:
+# on R8's database a second round at 55 ps found 670 nets over the limit
+# where the first had found 372.
+set clock_slew_limit 75.0
 estimate_parasitics -global_routing
 clock_slew::repair $clock_slew_limit 1
 
