@@ -16,11 +16,11 @@ set_propagated_clock [all_clocks]
 
 # scan_en is left free, as in the clock tree stage, so that its buffer tree
 # and the scan paths are repaired too
-# Run R8 lost 6 ps of hold at SS and 20 at FF from the placement estimate to
-# the extracted routing (-13.4 ps at global route after a 10 ps margin, -19.8
-# ps at sign-off), and 35 ps of setup from global route to sign-off. The
-# margins below cover those losses.
-set hold_margin  20.0
+# Run R8 lost 35 ps of setup from global route to sign-off, which the setup
+# margin covers. Its hold also fell, to -19.8 ps at FF at sign-off, but a
+# 20 ps hold margin here inserted 18,374 hold buffers (3.9% more cell area)
+# in run R9, so the hold margin stays at 10 ps.
+set hold_margin  10.0
 set setup_margin 20.0
 set tns_share    25
 unset_case_analysis [get_ports scan_en]
