@@ -1,8 +1,6 @@
 # ==============================================================================
 # clock_slew.tcl: clock slew repair on global-route parasitics
 # ==============================================================================
-# Sourced by grt.tcl after global routing.
-#
 # Sign-off holds clock slew to 60 ps at TT. In run R8, 182 register clock
 # pins of the write-data store's gated trees reached 108 ps there. Their leaf
 # buffers' outputs had 47 ps at SS; the leaf wires through the dense store
@@ -12,7 +10,7 @@
 # the global route.
 #
 # A clock net whose sinks see more than the limit at the slow corner is
-# repaired over a few rounds. A leaf net of registers is split in two across
+# repaired once, inside the global router's incremental mode. A leaf net of registers is split in two across
 # the longer side of its sinks' bounding box: the far half gets a buffer of
 # its own, of the leaf's size, fed from the leaf's input. A net that drives
 # buffers, gates or macros gets a stronger driver, one size at a time.
@@ -160,20 +158,4 @@ proc clock_slew::repair_round {limit} {
     }
     puts "clock_slew: [dict size $nets] clock nets over the limit, $split split, $resized drivers resized"
     return [expr {$split + $resized}]
-}
-
-# Repairs clock slew on the global route's parasitics. Each round is routed
-# incrementally, so that the next one sees the new wires.
-proc clock_slew::repair {limit rounds} {
-    for {set round 0} {$round < $rounds} {incr round} {
-        global_route -start_incremental
-        set changed [repair_round $limit]
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-        if {$changed == 0} break
-    }
-    set left [dict size [violating_nets $limit]]
-    puts "clock_slew: $left clock nets over $limit ps after $round rounds"
-    return $left
 }

@@ -52,28 +52,24 @@ global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $stage_dir/grt.congestion.rpt
 
 # ------------------------------------------------------------------------------
-# Clock slew
+# Clock slew and repair
 # ------------------------------------------------------------------------------
 
-# The limit is read at SS on global-route parasitics, which are far from
-# sign-off's extracted TT for some nets and close for others. In run R8 the
-# store register that sign-off found at 108 ps at TT read about 100 ps here,
-# while 372 clock nets read over 55 ps here and sign-off found only 182 pins
-# over 60 ps. A split below 75 ps would mostly shift register clocks after
-# hold repair. One round only:
-# on R8's database a second round at 55 ps found 670 nets over the limit
-# where the first had found 372.
+# The clock slew limit is read at SS on global-route parasitics, which are
+# far from sign-off's extracted TT for some nets and close for others. In
+# run R8 the store register that sign-off found at 108 ps at TT read about
+# 100 ps here, while 372 clock nets read over 55 ps here and sign-off found
+# only 182 pins over 60 ps. A split below 75 ps would mostly shift register
+# clocks after hold repair. The repair runs once: on R8's database a second
+# round at 55 ps found 670 nets over the limit where the first had found
+# 372. It shares the data repair's incremental routing, since a routing
+# round of its own left the estimator inconsistent for the next repair
+# (EST-0104).
 set clock_slew_limit 75.0
-estimate_parasitics -global_routing
-clock_slew::repair $clock_slew_limit 1
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+clock_slew::repair_round $clock_slew_limit
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -max_utilization 80
 detailed_placement
@@ -156,6 +152,7 @@ puts "grt: $hops trunk hops guided on M6 and M7"
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+puts "grt: [dict size [clock_slew::violating_nets $clock_slew_limit]] clock nets over $clock_slew_limit ps"
 check_placement -verbose
 global_connect
 check_supply_pins
