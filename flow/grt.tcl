@@ -11,23 +11,57 @@ set_flow_dont_use 1
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Hold
+# Settings
 # ------------------------------------------------------------------------------
 
-# scan_en is left free, as in the clock tree stage, so that its buffer tree
-# and the scan paths are repaired too
 # Run R8 lost 35 ps of setup from global route to sign-off, which the setup
 # margin covers. Its hold also fell, to -19.8 ps at FF at sign-off, but a
 # 20 ps hold margin here inserted 18,374 hold buffers (3.9% more cell area)
 # in run R9, so the hold margin stays at 10 ps.
-set hold_margin  10.0
-set setup_margin 20.0
-set tns_share    25
+set hold_margin      10.0
+set setup_margin     20.0
+set tns_share        25
+set clock_slew_limit 75.0
+
+# scan_en is left free, as in the clock tree stage, so that its buffer tree
+# and the scan paths are repaired too
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# Hold is repaired once more on the placement's parasitics, ahead of global
-# routing. Inside the router's incremental mode the same repair had not
+# Half of M2 and a third of M3 are kept back for pin access in the dense
+# bank channels. The upper layers keep 15%: with the platform's quarter,
+# 57 single-track overflows on M2, M4 and M6 were left after five rounds,
+# and 3 with 15%, while M5 and M7 stayed below a quarter full.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# The clock tree is routed once to judge its slew, which the placement
+# estimate misses (flow/clock_slew.tcl). The limit is read at SS on
+# global-route parasitics, which are far from sign-off's extracted TT for
+# some nets and close for others. In run R8 the store register that sign-off
+# found at 108 ps at TT read about 100 ps here, while 372 clock nets read
+# over 55 ps here and sign-off found only 182 pins over 60 ps. The repair
+# runs once, ahead of hold repair, since a split moves register clocks: on
+# R8's database a second round at 55 ps found 670 nets over the limit where
+# the first had found 372. Edits made inside incremental routing stopped the
+# next repair_design with EST-0104 (inconsistent parasitics state), so the
+# block is routed again from scratch after hold repair.
+pin_access
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+clock_slew::repair_round $clock_slew_limit
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+# Hold is repaired on the placement's parasitics, ahead of the final global
+# route. Inside the router's incremental mode the same repair had not
 # finished a single pass in 45 minutes, while it takes about 3 here. The
 # clock wires are estimated as in the clock tree stage.
 set_wire_rc -clock -layer M5
@@ -39,37 +73,17 @@ detailed_placement
 # Global routing
 # ------------------------------------------------------------------------------
 
-# Half of M2 and a third of M3 are kept back for pin access in the dense
-# bank channels. The upper layers keep 15%: with the platform's quarter,
-# 57 single-track overflows on M2, M4 and M6 were left after five rounds,
-# and 3 with 15%, while M5 and M7 stayed below a quarter full.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
-
 pin_access
 global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $stage_dir/grt.congestion.rpt
 
 # ------------------------------------------------------------------------------
-# Clock slew and repair
+# Repair
 # ------------------------------------------------------------------------------
 
-# The clock slew limit is read at SS on global-route parasitics, which are
-# far from sign-off's extracted TT for some nets and close for others. In
-# run R8 the store register that sign-off found at 108 ps at TT read about
-# 100 ps here, while 372 clock nets read over 55 ps here and sign-off found
-# only 182 pins over 60 ps. A split below 75 ps would mostly shift register
-# clocks after hold repair. The repair runs once: on R8's database a second
-# round at 55 ps found 670 nets over the limit where the first had found
-# 372. It shares the data repair's incremental routing, since a routing
-# round of its own left the estimator inconsistent for the next repair
-# (EST-0104).
-set clock_slew_limit 75.0
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-clock_slew::repair_round $clock_slew_limit
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -max_utilization 80
 detailed_placement
