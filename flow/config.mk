@@ -11,6 +11,9 @@ export VERILOG_FILES           = $(addprefix $(REPO_ROOT)/,$(RTL_FILES))
 export SDC_FILE                = $(REPO_ROOT)/$(FUNC_SDC)
 export SYNTH_HDL_FRONTEND      = slang
 
+# Flip-flops keep the RTL's names, for the sign-off check against the RTL
+export SYNTH_CANONICALIZE_TCL  = $(REPO_ROOT)/flow/synth_names.tcl
+
 # Keep every module, so that cells can be counted by unit
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -56,7 +56,7 @@ ORFS_REPORTS := $$STAGE_DIR/synth_orfs/reports/asap7/remapper/base
 .PHONY: synth
 synth: macro-list
 	@test -n "$(RTL_FILES)" || { echo "no RTL listed in $(RTL_LIST)"; exit 1; }
-	@$(STAGE) synth flow/config.mk $(MACRO_LIST) $(FUNC_SDC) $(RTL_LIST) $(RTL_FILES) -- \
+	@$(STAGE) synth flow/config.mk flow/synth_names.tcl $(MACRO_LIST) $(FUNC_SDC) $(RTL_LIST) $(RTL_FILES) -- \
 	    '$(ORFS_SYNTH) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $$STAGE_DIR/synth.v && cp $(ORFS_REPORTS)/synth_stat.txt $$STAGE_DIR/synth_stat.txt'
 	@tclsh scripts/check_no_256x128.tcl $(FLOW_BUILD)/synth.v
 

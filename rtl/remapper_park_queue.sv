@@ -200,21 +200,30 @@ module remapper_park_queue
     end
   end
 
+  // Fields that every replay shares are constants. As flip-flops without a
+  // reset that load a constant, synthesis removed them, and the netlist
+  // lacked those RTL registers.
+  request_t replay_staged;
+
   always_ff @(posedge clk) begin
     if (stage_now) begin
-      replay_request           <= '0;
-      replay_request.valid     <= 1'b1;
-      replay_request.replay    <= 1'b1;
-      replay_request.kind      <= HOST_REGION_WRITE[1:0];
-      replay_request.stamp     <= slot_stamp[stage_slot];
-      replay_request.addr      <= home_line(slot_line[stage_slot], slot_bank[stage_slot], slot_set[stage_slot]);
-      replay_request.region    <= slot_region[stage_slot];
-      replay_request.tag       <= slot_tag[stage_slot];
-      replay_request.slot      <= slot_data[stage_slot];
-      replay_request.park_slot <= stage_slot;
-      replay_request.bank      <= slot_bank[stage_slot];
-      replay_request.set       <= slot_set[stage_slot];
+      replay_staged.stamp     <= slot_stamp[stage_slot];
+      replay_staged.addr      <= home_line(slot_line[stage_slot], slot_bank[stage_slot], slot_set[stage_slot]);
+      replay_staged.region    <= slot_region[stage_slot];
+      replay_staged.tag       <= slot_tag[stage_slot];
+      replay_staged.slot      <= slot_data[stage_slot];
+      replay_staged.park_slot <= stage_slot;
+      replay_staged.bank      <= slot_bank[stage_slot];
+      replay_staged.set       <= slot_set[stage_slot];
     end
+  end
+
+  always_comb begin
+    replay_request        = replay_staged;
+    replay_request.valid  = 1'b1;
+    replay_request.replay = 1'b1;
+    replay_request.drop   = 1'b0;
+    replay_request.kind   = HOST_REGION_WRITE[1:0];
   end
 
   logic [4:0] replay_wait;
