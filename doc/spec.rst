@@ -818,6 +818,17 @@ the APB handshake idle during the APB reset (DR-20). Any later RTL change
 needs a reason from a report, a review or a failing test, and is listed in
 this section with that reason.
 
+One change has been made since the freeze. The park queue's replay request
+drives its valid, replay, drop and kind fields as constants. They had been
+flip-flops without a reset that load the same constant on every replay, so
+synthesis removed them, and the sign-off comparison of run R8's netlist
+with the RTL found four RTL registers without a partner, through which
+every other difference in that unit's fan-out came. The function is
+unchanged: the request is read only while the replay is valid. With this
+change and the synthesis setting that keeps register names, the same
+comparison on the synthesised netlist proves every register and output
+equal to the RTL.
+
 The floorplan fixes the outline below at the freeze, together with the macro
 placement and the pin sides of section 10.
 
