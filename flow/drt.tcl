@@ -13,6 +13,31 @@ if {![grt::have_routes]} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold on the global route
+# ------------------------------------------------------------------------------
+
+# The global route stage repairs hold on the placement's parasitics, which
+# miss most of the store's leaf clock wiring. In run R9 the store registers'
+# clocks then arrived 78 ps after the egress stage that feeds them, and hold
+# read -18.1 ps on the global route. The endpoints left are repaired here on
+# the global route's parasitics, with the router's adjustments of that stage.
+set_flow_dont_use 1
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_utilization 80
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts "drt: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps on the global route"
+
+# ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
 
