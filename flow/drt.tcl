@@ -33,6 +33,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_utilization 80
 detailed_placement
 global_route -end_incremental
+global_connect
 
 estimate_parasitics -global_routing
 puts "drt: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps on the global route"

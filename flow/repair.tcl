@@ -39,7 +39,7 @@ proc driver {net} {
 
 # Synthesis gives each module one tie cell of each kind and a buffer to each
 # constant bit of a module output, so one TIELO drove 191 buffers and the
-# constant nets behind it reached 1.6 ns of slew at SS in run R8, 1,900 of
+# constant nets behind it reached 1.6 ns of slew at SS in run R8, 2,008 of
 # the 2,095 pins over the limit (sign-off electrical). The buffers on
 # constant nets are removed, their loads taken by the tie net, and then
 # every constant load gets a tie cell of its own beside it.
