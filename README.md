@@ -37,7 +37,12 @@ Run R9 repairs four of R8's misses in the flow: constant nets and ports
 without a buffer (electrical), the clock trunk's width rule (drc), the
 write-data store's clock slew (clocks) and the late store clocks that broke
 hold. It keeps R8's synthesis and placement and was taken from the repair
-stage into detailed routing (runs/r08_repairs.rst). R9_STATUS
+stage into detailed routing (runs/r08_repairs.rst). Its detailed routing
+ran through all passes (51,835 violations after the first, 253 after the
+fourth), but the stage then stopped in its supply check, because the cells
+of its own hold repair had no supply connection, and the routed database
+was lost when the stage was started again. R9 therefore has no routed or
+signed-off figures; its figures below are from global routing.
 
 The function figures come from the checks of `make test` (lock, design,
 bench, coverage, mutants) on commit 41dd646. The layout and sign-off
@@ -57,7 +62,9 @@ Targets against measured results are listed below.
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make test` |
 | RTL against the netlist | every register equal | synthesised netlist of 41dd646: 25,713 of 25,713 registers, 614 outputs (64 points on random runs); R8's routed netlist: 8,743 differ | sign-off `rtl` |
 | main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -27.2 ps (R9), -17.4 ps (R8) | runs R9, R8 |
-R9_TIMING_ROWS| setup at SS, func, routed (sign-off) | met | -43.5 ps (389 endpoints, TNS -5.6 ns) | run R8, sign-off `slack` |
+| setup at SS, func, global route | met | +3.2 ps (R9, 20 ps repair margin), -8.7 ps (R8) | runs R9, R8 |
+| hold, global route | met | -18.1 ps (R9), -4.2 ps after the routing stage's hold repair; -13.4 ps (R8) | runs R9, R8 |
+| setup at SS, func, routed (sign-off) | met | -43.5 ps (389 endpoints, TNS -5.6 ns) | run R8, sign-off `slack` |
 | hold, routed (sign-off) | met | -8.8 ps SS, -19.8 ps FF (245 endpoints) | run R8, sign-off `slack` |
 | shift mode, routed | met | setup +1,629 ps; hold as func | run R8 |
 | slew | Liberty limits | R8: 2,095 pins over at SS, 2,008 of them on constant nets | run R8, sign-off `electrical` |
@@ -104,7 +111,26 @@ Closed:
   netlist equal to the RTL, register by register (on an unplaced database).
 
 Open (listed in signoff/pending where `signoff` judges them):
-R9_OPEN- The sign-off `rtl` check on a routed layout: R8's netlist predates the
+- Setup and hold after routing (run R8, extracted and sign-off): setup
+  -43.5 ps at SS (389 endpoints), hold -8.8 ps at SS and -19.8 ps at FF
+  (245 endpoints), the same in shift. Run R9 repairs setup with a 20 ps
+  margin at global route (+3.2 ps there) and hold on the global route's
+  parasitics before detailed routing (-4.2 ps there); no routed database
+  of R9 exists.
+- 2,095 pins over the slew limit at SS in run R8, 2,008 of them on constant
+  nets, and 68 ports with no buffer between the port and logic (sign-off
+  `electrical`). The repair stage of run R9 removes the buffers on constant
+  nets, gives each constant load a tie cell and buffers every port; not yet
+  judged on a routed layout.
+- Two DRC markers of rule M6.W.3 on R8's clock trunk, whose non-default
+  rule doubled the M6 width (sign-off `drc`, on 131 of the die's 651
+  windows). The rule now doubles the spacing only (run R9); not yet judged
+  on a routed layout.
+- Clock slew of 107.9 ps at TT on the write-data store (limit 60 ps, 182
+  pins over, sign-off `clocks`, run R8). Run R9 splits or upsizes the clock
+  nets over 75 ps at SS on global-route parasitics: 13 leaf nets split and
+  16 drivers upsized, 22 nets still over 75 ps there.
+- The sign-off `rtl` check on a routed layout: R8's netlist predates the
   synthesis fix, so its check still reads 8,743 registers as different. The
   next layout is to be built from commit 41dd646 or later.
 - The ECO stage (`make eco`, `LAYOUT=eco`): on R8 it fixed setup to +0.7 ps
