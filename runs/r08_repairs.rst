@@ -93,3 +93,40 @@ clocks arrive 78 ps after the egress stage that feeds them
 placement estimate of the hold repair did not see. The routing stage now
 repairs hold with a 5 ps margin on the global route's parasitics before
 detailed routing.
+
+The routing stage's hold repair found 366 endpoints within its 5 ps margin
+and left hold at -4.2 ps and setup at +2.4 ps on the global route's
+parasitics (scan_en free, so shift paths included).
+
+Detailed routing
+================
+
+The router's passes are listed below (12 threads).
+
+=====  ==========  ==========
+Pass   Violations  Time
+=====  ==========  ==========
+0      51,835      35 min
+1      8,763       48 min
+2      6,682       35 min
+3      253         about 15 min
+=====  ==========  ==========
+
+The later passes ran too, and the stage passed its check that every net is
+routed, 2 h 28 min after it began, but then stopped in its supply check:
+734 supply pins were unconnected, on cells that the stage's own hold
+repair had added (``u_egress/hold15865``, for one), because the stage had
+no global_connect after that repair. The router's last violation count was
+in the stage log, which was lost with the database: a script that was to
+run the finish stage and the checks once routing had ended started the
+failed stage again, and the stage runner cleared the failed stage's folder.
+The memory peak was 47.7 GB, with up to 22 GB in swap.
+
+The routing stage now connects the supplies after its repair (commit
+3dac8bd). R9 has no routed database, so none of its repairs has been judged
+by sign-off. The next run starts from synthesis, with the register-name
+setting and the RTL change of commit 41dd646, and takes all of R9's stage
+changes.
+
+Not run: the finish stage, extraction, GDS, the hand-off views, the
+project's own checks on a routed database and every sign-off check.

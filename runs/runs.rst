@@ -14,7 +14,9 @@ the SS and FF corners. Overflow and DRC count are given once the run
 reached global and detailed routing; R7's DRC count is the detailed
 router's after its second pass, and its slack is from global routing. R8's
 slack is from extracted parasitics after detailed routing, and its DRC count
-is the detailed router's. Area is the standard-cell area; the 20 macros add
+is the detailed router's. R9's slack and hold are from global routing; its
+detailed routing ended but the stage failed its supply check and the
+database was lost. Area is the standard-cell area; the 20 macros add
 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -28,4 +30,5 @@ R5   r03_rtl_timing              detailed place   -138.7      -4.88        -14.3
 R6   r04_full_repair             detailed place   -5.8        -0.063       -14.3     n/a       n/a    19,328
 R7   r05_clock_tree              detailed route   -2.4        -0.015       -26.8     0         8,468  23,100
 R8   r07_routed                  GDS, sign-off    -43.5       -5.57        -19.8     0         0      20,802
+R9   r08_repairs                 detailed route   +3.2        0.0          -18.1     0         n/a    20,808
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
