@@ -49,7 +49,12 @@ if [[ -f $cache/done ]]; then
     echo "[$stage] reused $cache"
 else
     work=$cache.running
-    rm -rf "$work" "$cache.failed"
+    rm -rf "$work"
+
+    # A failed attempt is kept for study, under the time it was set aside
+    if [[ -d $cache.failed ]]; then
+        mv "$cache.failed" "$cache.failed.$(date +%s)"
+    fi
     mkdir -p "$work"
     echo "[$stage] running, key $key, log $work/$stage.log"
     start=$(date +%s)
