@@ -117,7 +117,10 @@ The findings are listed below.
        at FF): insertion delay and skew are set by the write-data store's
        gated trees and the depth of the ungated tree
        (runs/r06_scan_groups.rst, runs/r07_routed.rst), so the clock
-       targets stay open.
+       targets stay open. Run R9 splits or upsizes the clock nets whose
+       slew exceeds 75 ps at SS on global-route parasitics, against R8's
+       108 ps at TT on store registers; R9 has no routed database, so the
+       slew limit is not yet judged (runs/r08_repairs.rst).
    * - DR-10
      - A replay after a correctable error leaves at edge 9 or later, and the
        reads behind it are replayed too.
