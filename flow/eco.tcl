@@ -89,7 +89,37 @@ if {$setup + $hold + $electrical} {
     }
     global_route -end_incremental
 
-    detailed_route -output_drc $stage_dir/eco.drc.rpt -verbose 1
+    # The router can stop with DRT-1231, a pin without an access point, on a
+    # net that the ECO did not touch (run R8: u_bank[5]/buffer_entry[162] D,
+    # in the third pass). The wires of each such pin's net are destroyed as
+    # well and the routing runs again, up to three times.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $stage_dir/eco.drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt == 3} {
+            error "eco: detailed routing stopped in attempt $attempt: $message"
+        }
+        foreach {match pin} $pins {
+            set cut  [string last / $pin]
+            set name [string range $pin 0 [expr {$cut - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 names $pin, whose instance is not in the block"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: attempt $attempt stopped at $pin without an access point, net [$net getName] rerouted"
+        }
+    }
     # As after detailed routing, violations are reported and passed on to
     # the sign-off run
     puts "eco: [detailed_route_num_drvs] routing violations, see eco.drc.rpt"
