@@ -135,6 +135,7 @@ if {$setup + $hold + $electrical} {
 # ------------------------------------------------------------------------------
 
 puts "eco: [rename_clashing_nets] nets renamed that shared an instance's name"
+puts "eco: [rename_port_clashing_nets] nets renamed that shared a port's name"
 write_db $stage_dir/eco.odb
 write_def $stage_dir/eco.def
 write_logical_verilog $stage_dir/eco.v

@@ -31,6 +31,7 @@ report_utilization final
 
 # Net names that clash with instance names would break the written netlist
 puts "finish: [rename_clashing_nets] nets renamed that shared an instance's name"
+puts "finish: [rename_port_clashing_nets] nets renamed that shared a port's name"
 
 # The database and DEF are written before any extraction, which drops the
 # router's patches.

@@ -45,6 +45,29 @@ proc rename_clashing_nets {} {
     return $renamed
 }
 
+# The repair stage gives an output port a buffer that drives a net of its
+# own (port_net_N), while the net inside can keep the port's name. Verilog
+# reads a port and a net of one name as one signal, so the written netlist
+# had the buffer drive its own input and fight the logic on the port (run
+# R10: 36 loops and 36 ports with two drivers, sign-off structure). Such a
+# net swaps names with the port's net. Returns the count.
+proc rename_port_clashing_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach bterm [$block getBTerms] {
+        set name     [$bterm getName]
+        set inside   [$block findNet $name]
+        set port_net [$bterm getNet]
+        if {$inside eq "NULL" || $port_net eq "NULL" || $inside eq $port_net} continue
+        set other [$port_net getName]
+        $port_net rename ${other}_renaming
+        $inside rename $other
+        $port_net rename $name
+        incr renamed
+    }
+    return $renamed
+}
+
 # The routed netlist without physical-only cells
 proc write_logical_verilog {path} {
     write_verilog -remove_cells [physical_only_masters] $path
