@@ -46,7 +46,15 @@ if {$setup + $hold + $electrical} {
     remove_fillers
     global_route -start_incremental
 
+    # scan_mode is held at 0 by case analysis, and its net is then left
+    # out of the design repair: in run R10 one BUFx2 at the southwest corner
+    # drove it to the reset synchronizers 290 um away at 640 ps of slew,
+    # which sign-off judges in both modes. The repair sees it free; on R10's
+    # routed database that took the pin to 22.9 ps, and with the case
+    # analysis kept the net was left at 639.7 ps.
+    unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 5 -cap_margin 5
+    set_case_analysis 0 [get_ports scan_mode]
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     read_constraints $::env(FUNC_SDC)

@@ -128,8 +128,13 @@ puts "repair: $added port buffers added"
 estimate_parasitics -placement
 
 # A fifth below the slew limit: weak cells at 290 ps of the 320 ps limit
-# became the worst setup paths once extracted (run R8).
+# became the worst setup paths once extracted (run R8). scan_mode is held
+# at 0 by case analysis, which keeps its net out of the design repair; in
+# run R10 its port buffer then drove the reset synchronizers 290 um away at
+# 640 ps of slew. The repair sees it free.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 
 # Setup repair works on every failing endpoint until it stops gaining. A
 # bound of five passes on a fifth of them had left -104 ps here (run R4);
