@@ -110,17 +110,19 @@ The findings are listed below.
      - skew, insertion and slew targets broken
      - A leaf buffer per macro pair, balanced as a sink. About 3,000 hold
        cells at the macro inputs, included in the area estimate.
-     - Not covered by the testbench. Runs R7 and R8 build the leaf
+     - Not covered by the testbench. Runs R7 to R10 build the leaf
        buffers, hung 15 ps ahead of the register mean, and the hold cells.
-       On R8's routed and extracted database the tree misses both limits
-       (464.7 ps of insertion and 139.6 ps of skew at SS, 99.4 ps of skew
-       at FF): insertion delay and skew are set by the write-data store's
-       gated trees and the depth of the ungated tree
-       (runs/r06_scan_groups.rst, runs/r07_routed.rst), so the clock
-       targets stay open. Run R9 splits or upsizes the clock nets whose
-       slew exceeds 75 ps at SS on global-route parasitics, against R8's
-       108 ps at TT on store registers; R9 has no routed database, so the
-       slew limit is not yet judged (runs/r08_repairs.rst).
+       On R8's routed and extracted database the tree missed both limits
+       (464.7 ps of insertion and 139.6 ps of skew at SS); on R10's it
+       misses them by more (504.8 ps and 173.3 ps at SS, 366.9 ps and
+       136.6 ps at FF): the latest sinks are write-data store registers
+       behind their gated trees, and even the earliest, a table bank
+       register, arrives at 331.5 ps at SS (runs/r06_scan_groups.rst,
+       runs/r09_rebuild.rst), so the clock targets stay open. R9 and R10
+       split or upsize the clock nets whose slew exceeds 75 ps at SS on
+       global-route parasitics; on R10 sign-off still reads 77.2 ps of clock
+       slew at TT on a store register (limit 60 ps, 113 pins over, against
+       R8's 107.9 ps and 182 pins).
    * - DR-10
      - A replay after a correctable error leaves at edge 9 or later, and the
        reads behind it are replayed too.

@@ -16,8 +16,10 @@ router's after its second pass, and its slack is from global routing. R8's
 slack is from extracted parasitics after detailed routing, and its DRC count
 is the detailed router's. R9's slack and hold are from global routing; its
 detailed routing ended but the stage failed its supply check and the
-database was lost. Area is the standard-cell area; the 20 macros add
-13,804 um2 (Liberty area). A record of each run follows the table.
+database was lost. R10's slack and DRC count are taken as R8's, and its
+area on the routed database, with the routing stage's hold buffers. Area
+is the standard-cell area with tap cells; the 20 macros add 13,804 um2
+(Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
 Run  Record                      Stage reached    WNS (ps)    TNS (ns)     Hold      Overflow  DRC    Area (um2)
@@ -31,4 +33,5 @@ R6   r04_full_repair             detailed place   -5.8        -0.063       -14.3
 R7   r05_clock_tree              detailed route   -2.4        -0.015       -26.8     0         8,468  23,100
 R8   r07_routed                  GDS, sign-off    -43.5       -5.57        -19.8     0         0      20,802
 R9   r08_repairs                 detailed route   +3.2        0.0          -18.1     0         n/a    20,808
+R10  r09_rebuild                 GDS, sign-off    -66.2       -1.08        -14.4     0         0      21,127
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========

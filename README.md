@@ -12,7 +12,7 @@ for the free lists), a 900 MHz main clock and a 100 MHz APB clock.
 
 ![Layout by unit](runs/layout_routed.png)
 
-The picture shows the routed design (run R8): the table and free-list
+The picture shows the routed design (run R10): the table and free-list
 macros in two rows (grey), the egress and write-data store (blue) at the
 east end, the table banks (orange) along both rows, the walker (green),
 region table (brown) and parking queue (pink).
@@ -22,33 +22,33 @@ region table (brown) and parking queue (pink).
 The design is **not signed off**. The RTL was frozen at commit ed4a347; one
 change has been made since, with its reason (doc/spec.rst section 14),
 together with a synthesis setting that keeps the RTL's register names
-(flow/synth_names.tcl, commit 41dd646). No layout has been built from them
-yet.
+(flow/synth_names.tcl, commit 41dd646).
 
-Run R8 took the frozen RTL from the committed files through synthesis,
-placement with scan, the clock tree, global and detailed routing with no
-violation, fill, extraction, GDS and the hand-off views, and through two
-whole sign-off runs in modes `func` and `shift` at the SS, TT and FF
-corners. The second, with the sources of commit d107439, is recorded in
-runs/signoff.csv: 23 checks pass, and rtl, drc, slack, clocks and
-electrical are open, each with its row in signoff/pending.
+Run R10 built the layout from that RTL and synthesis with the flow of
+commit f8c39fc, from synthesis through placement with scan, the clock tree,
+global and detailed routing (no violation after 8 passes), fill, extraction
+and GDS, and the finish stage was run again with commit f3683f8, which
+gives each output port's net the port's name in the written netlist
+(runs/r09_rebuild.rst). A whole sign-off run in modes `func` and `shift` at
+the SS, TT and FF corners on that layout, with the sources of commit
+f3683f8, was in its last checks (routing, levels, goals, faults) when this
+was written; the checks it had finished are listed in runs/r09_rebuild.rst,
+and runs/signoff.csv still holds run R8's record.
 
-Run R9 repairs four of R8's misses in the flow: constant nets and ports
-without a buffer (electrical), the clock trunk's width rule (drc), the
-write-data store's clock slew (clocks) and the late store clocks that broke
-hold. It keeps R8's synthesis and placement and was taken from the repair
-stage into detailed routing (runs/r08_repairs.rst). Its detailed routing
-ran through all passes (51,835 violations after the first, 253 after the
-fourth), but the stage then stopped in its supply check, because the cells
-of its own hold repair had no supply connection, and the routed database
-was lost when the stage was started again. R9 therefore has no routed or
-signed-off figures; its figures below are from global routing.
+Against run R8, R10 clears the `rtl` check on a routed netlist (every
+register and output proved equal to the RTL), the DRC markers on the clock
+trunk and all but 20 of the 2,095 slew misses. Setup is worse (-66.2 ps
+against -43.5 ps at SS) and the clock tree is deeper (insertion 504.8 ps,
+skew 173.3 ps at SS). The ECO stage, which is to repair the remaining
+timing and slew misses on the routed database, has not yet completed on
+R10.
 
 The function figures come from the checks of `make test` (lock, design,
-bench, coverage, mutants) on commit 41dd646. The layout and sign-off
-figures come from the runs named in the table: R8 (RTL of ed4a347, flow of
-84ad4a4, 8 threads, sign-off with the sources of d107439) and R9 (RTL and
-synthesis as R8, later stages of commit da9e3bf, 12 threads).
+bench, coverage, mutants) on commit 41dd646 and from the R10 sign-off run.
+The layout and sign-off figures come from the runs named in the table: R10
+(RTL and synthesis of 41dd646, later stages of f8c39fc, finish stage of
+f3683f8, 8 threads to detailed placement and 12 from the clock tree on,
+sign-off with the sources of f3683f8) and, where named, R8 and R9.
 runs/runs.rst lists every run.
 
 Targets against measured results are listed below.
@@ -57,29 +57,30 @@ Targets against measured results are listed below.
 |---|---|---|---|
 | acceptance, spread traffic | 100% | 100.00% | bench `test=workload`, `make test` |
 | read latency, no bank conflict | at most 8 cycles | 7 | bench `test=workload` |
-| testbench runs | all pass | 12 of 12 (16 items) | `make test` |
+| testbench runs | all pass | 12 of 12 (16 items) | `make test`; R10 sign-off `bench` |
 | line and branch coverage | 90% | 99.1% / 97.2% | `make test` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make test` |
-| RTL against the netlist | every register equal | synthesised netlist of 41dd646: 25,713 of 25,713 registers, 614 outputs (64 points on random runs); R8's routed netlist: 8,743 differ | sign-off `rtl` |
-| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -27.2 ps (R9), -17.4 ps (R8) | runs R9, R8 |
-| setup at SS, func, global route | met | +3.2 ps (R9, 20 ps repair margin), -8.7 ps (R8) | runs R9, R8 |
-| hold, global route | met | -18.1 ps (R9), -4.2 ps after the routing stage's hold repair; -13.4 ps (R8) | runs R9, R8 |
-| setup at SS, func, routed (sign-off) | met | -43.5 ps (389 endpoints, TNS -5.6 ns) | run R8, sign-off `slack` |
-| hold, routed (sign-off) | met | -8.8 ps SS, -19.8 ps FF (245 endpoints) | run R8, sign-off `slack` |
-| shift mode, routed | met | setup +1,629 ps; hold as func | run R8 |
-| slew | Liberty limits | R8: 2,095 pins over at SS, 2,008 of them on constant nets | run R8, sign-off `electrical` |
-| clock slew at TT | 60 ps | R8: 107.9 ps, 182 pins over | run R8, sign-off `clocks` |
-| SLVT share | at most 32% of cells | 0% to stitching, 1.0% after repair, 3.1% after the clock tree, 3.2% routed | run R8, `flow/slvt_share.tcl` |
-| starting utilization | 53% | 51.9% at the floorplan, 59.0% after the clock tree, 59.1% routed | run R8, `scripts/utilization_check.tcl` |
-| no 256x128 in netlist and GDS | none | none in the synthesised and final netlists and the GDS | run R8, `scripts/check_no_256x128.tcl` |
-| scan chains | every chain shifts | 8 of 8 on the final netlist | run R8, `scripts/scan_shift_sim.sh` |
-| control outputs known after reset | no X | none on the final netlist | run R8, `scripts/four_state_sim.sh` |
-| cells | about 50,000 (estimate) | 112,506 after synthesis, 128,018 routed | run R8 |
-| global routing overflow | none | none | runs R8, R9 |
-| detailed routing violations | none | R8: none after 7 passes (2 h 58 min); sign-off `routing` finds no violation, open or short | run R8 |
-| DRC (sign-off deck) | none | R8: 2 markers of M6.W.3 on the clock trunk | run R8, sign-off `drc` |
-| clock insertion / skew at SS | 350 / 80 ps | 464.7 / 139.6 ps; FF 323.6 / 99.4 ps (extracted), missed | run R8, `scripts/clock_tree_check.tcl` |
-| static IR drop | 2% per rail | 1.97% (13.8 mV), fed over the 14 M9 pin straps of each rail, at 130.6 mW on the workload | run R8, sign-off `power` and `ir` |
+| RTL against the routed netlist | every register equal | R10: every register and output equal (64 of 79,217 points on 20,000 random cycles) | run R10, sign-off `rtl` |
+| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -12.4 ps (R10) | run R10 |
+| setup at SS, func, global route | met | -29.2 ps (R10, 20 ps repair margin, 36 endpoints left) | run R10 |
+| hold, global route | met | -17.5 ps (R10), +4.2 ps after the routing stage's hold repair | run R10 |
+| setup at SS, func, routed (sign-off) | met | -66.2 ps (68 endpoints, TNS -1.13 ns); R8: -43.5 ps | run R10, sign-off `slack` |
+| hold, routed (sign-off) | met | -14.4 ps FF (540 endpoints, TNS -1.60 ns), -0.3 ps TT (1 endpoint), met at SS | run R10, sign-off `slack` |
+| shift mode, routed | met | setup +1,485 ps; hold as func | run R10 |
+| slew and capacitance | Liberty limits | 20 pins over the slew limit at SS, worst 0.64 ns (scan_mode's net); 1 output 0.7 fF over its capacitance limit; R8: 2,095 pins over | run R10, sign-off `electrical` |
+| clock slew at TT | 60 ps | 77.2 ps, 113 pins over; R8: 107.9 ps, 182 pins | run R10, sign-off `clocks` |
+| port skew | 55.6 ps | 60.7 ps on 1 of 1,434 port registers (func, SS) | run R10, sign-off `clocks` |
+| clock insertion / skew at SS | 350 / 80 ps | 504.8 / 173.3 ps; FF 366.9 / 136.6 ps (extracted), missed | run R10, `scripts/clock_tree_check.tcl` |
+| SLVT share | at most 32% of cells | 2.7% after the clock tree, 3.4% after global route, 3.3% routed | run R10, `flow/slvt_share.tcl` |
+| starting utilization | 53% | 52.1% at the floorplan, 57.1% placed, 59.4% after the clock tree, 59.6% routed | run R10, `scripts/utilization_check.tcl` |
+| no 256x128 in netlist and GDS | none | none in the synthesised and final netlists and the GDS | run R10, `scripts/check_no_256x128.tcl` |
+| scan chains | every chain shifts | 8 of 8 on the final netlist | run R10, `scripts/scan_shift_sim.sh` |
+| control outputs known after reset | no X | STATUS bits 1:0 unknown 98 ns after the APB reset (four-state pessimism, see below); R8: none | run R10, `scripts/four_state_sim.sh` |
+| cells | about 50,000 (estimate) | 113,126 after synthesis, 133,268 routed (without tap and fill cells) | run R10 |
+| global routing overflow | none | none | run R10 |
+| detailed routing violations | none | none after 8 passes (2 h 46 min, 12 threads) | run R10 |
+| DRC (sign-off deck) | none | none (131 of the die's 651 windows) | run R10, sign-off `drc` |
+| static IR drop | 2% per rail | 1.86% VDD, 1.94% VSS (13.6 mV), fed over the M9 pin straps of each rail | run R10, sign-off `ir` |
 
 ## Closed and open
 
@@ -92,66 +93,74 @@ Closed:
   since (doc/spec.rst section 14), and the self-checking testbench with its
   reference model; bench, coverage and all 50 mutants pass, coverage is
   part of CI.
-- Placement within 5% of the period (runs R8 and R9).
+- Placement within 5% of the period (runs R8, R9 and R10).
 - Constraints for `func` and `shift`, the build-time macro list without
   `fakeram_256x128`, scan chains in both clock domains stitched by location
   within clock-gate groups, with `[[inserted]]` entries, and the clock-domain
   crossings listed for sign-off.
 - The layout to GDS: clock tree with its trunk and macro leaf buffers,
   global routing with no overflow, detailed routing with no violation, fill,
-  extraction, GDS and the hand-off views, all from `make signoff` (run R8),
-  and whole sign-off runs in both modes with every miss in signoff/pending,
-  the second recorded in runs/signoff.csv.
+  extraction, GDS and the hand-off views (runs R8 and R10), and whole
+  sign-off runs in both modes with every miss in signoff/pending (R8's
+  recorded in runs/signoff.csv).
+- Register names through synthesis: sign-off's `rtl` check proves R10's
+  routed netlist equal to the RTL, register by register and output by
+  output, and `equiv` proves it equal to the synthesised netlist.
+- Sign-off DRC on the GDS (no marker on the 131 windows drawn), LVS by
+  tracing the GDS to the cells' pins, routing, grid, macros, crossings,
+  gate-level simulation, power and static IR drop (below 2% on both rails)
+  all pass on R10.
 - The project's own checks, each seen to fail on a bad input
-  (runs/checks.rst), run by `make signoff`: on run R8 the scan shift
-  simulation, the four-state simulation, utilization, SLVT share and the
-  256x128 check pass, and the clock check fails (below).
-- Register names through synthesis: with flow/synth_names.tcl and the RTL
-  change of section 14, sign-off's `rtl` check proves the synthesised
-  netlist equal to the RTL, register by register (on an unplaced database).
+  (runs/checks.rst), run by `make signoff`: on run R10 the scan shift
+  simulation, utilization, SLVT share and the 256x128 check pass; the clock
+  check and the four-state simulation fail (below).
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Setup and hold after routing (run R8, extracted and sign-off): setup
-  -43.5 ps at SS (389 endpoints), hold -8.8 ps at SS and -19.8 ps at FF
-  (245 endpoints), the same in shift. Run R9 repairs setup with a 20 ps
-  margin at global route (+3.2 ps there) and hold on the global route's
-  parasitics before detailed routing (-4.2 ps there); no routed database
-  of R9 exists.
-- 2,095 pins over the slew limit at SS in run R8, 2,008 of them on constant
-  nets, and 68 ports with no buffer between the port and logic (sign-off
-  `electrical`). The repair stage of run R9 removes the buffers on constant
-  nets, gives each constant load a tie cell and buffers every port; not yet
-  judged on a routed layout.
-- Two DRC markers of rule M6.W.3 on R8's clock trunk, whose non-default
-  rule doubled the M6 width (sign-off `drc`, on 131 of the die's 651
-  windows). The rule now doubles the spacing only (run R9); not yet judged
-  on a routed layout.
-- Clock slew of 107.9 ps at TT on the write-data store (limit 60 ps, 182
-  pins over, sign-off `clocks`, run R8). Run R9 splits or upsizes the clock
-  nets over 75 ps at SS on global-route parasitics: 13 leaf nets split and
-  16 drivers upsized, 22 nets still over 75 ps there.
-- The sign-off `rtl` check on a routed layout: R8's netlist predates the
-  synthesis fix, so its check still reads 8,743 registers as different. The
-  next layout is to be built from commit 41dd646 or later.
-- The ECO stage (`make eco`, `LAYOUT=eco`): on R8 it fixed setup to +0.7 ps
-  and inserted 543 hold buffers on estimated parasitics, but its detailed
-  routing rerouted the whole block for 2 h 30 min and then stopped with
-  DRT-1231 on a pin of a net it had not touched (runs/r07_routed.rst). The
-  stage must also remove the wires of such nets.
+- Setup and hold after routing (run R10, sign-off `slack`): setup -66.2 ps
+  at SS (68 endpoints), through weak drivers on routed wires into the
+  decide stage; hold -14.4 ps at FF (540 endpoints, write-data store
+  registers behind the egress stage) and -0.3 ps at TT (1 endpoint), the
+  same in shift.
+- 20 pins over the slew limit at SS, the worst four at 0.64 ns on the reset
+  synchronizers' bypass gates, fed by `scan_mode`'s port buffer 290 um
+  away, and one output 0.7 fF over its capacitance limit (sign-off
+  `electrical`). repair_design leaves a net under case analysis alone; the
+  repair and ECO stages now lift it on `scan_mode` (commit 8c7615d), which on
+  R10's routed database took that pin to 22.9 ps. Not yet judged on a new
+  layout.
+- The ECO stage (`make eco`, `LAYOUT=eco`), which is to repair those
+  timing and slew misses on the routed database. It now reroutes the nets
+  of pins that detailed routing finds without an access point (DRT-1231,
+  which stopped it on run R8) and repairs the `scan_mode` net; it has not
+  yet completed on R10 (runs/r09_rebuild.rst).
+- Clock slew of 77.2 ps at TT on the write-data store (limit 60 ps, 113
+  pins over, sign-off `clocks`), and port skew of 60.7 ps on one port
+  register (limit 55.6 ps).
 - The clock tree misses its insertion delay (350 ps) and skew (80 ps)
-  targets: 464.7 ps and 139.6 ps at SS on the routed database of run R8.
-  The write-data store's 18 gated trees of 512 flip-flops hang at different
-  depths, and the trunk from the southwest corner and the six levels of the
-  ungated tree already reach about 420 ps (runs/r06_scan_groups.rst).
-- The cell count is about twice the 50,000-cell estimate (runs R1 and R8);
+  targets: 504.8 ps and 173.3 ps at SS on R10's routed database (R8: 464.7
+  and 139.6 ps). The latest sinks are write-data store registers behind
+  their gated trees, and even the earliest sink, a table bank register,
+  arrives at 331.5 ps (runs/r06_scan_groups.rst, runs/r09_rebuild.rst).
+- The four-state simulation fails on R10's final netlist: two region state
+  registers load X after reset from the command register's data, which is
+  not reset, through gates where the command's valid does not mask it. The
+  `rtl` check proves these registers equal to the RTL in two-valued logic,
+  so the X is the simulation's pessimism; a reset of that data register
+  would remove it (runs/r09_rebuild.rst).
+- Setup at global route (-29.2 ps in R10) is bound by the walker's shadow
+  address adder, a ripple chain of eleven full adders from the stock adder
+  map, into the egress stage.
+- The cell count is about twice the 50,000-cell estimate (runs R1 and R10);
   the storage that the plan's buffer depths require dominates.
-- Detailed routing holds about 47 GB (R8 on 8 threads, 2 h 58 min; R9 on
-  12 threads, with 22 GB in swap), so `make signoff` needs a machine of 48
-  GB with a swap file of as much again.
+- Detailed routing holds about 47 GB (R8 on 8 threads, 2 h 58 min; R10 on
+  12 threads, 2 h 46 min, with 22 GB in swap), so `make signoff` needs a
+  machine of 48 GB with a swap file of as much again.
 - `make signoff` has not yet run from a clean checkout in a single
-  invocation: R8 began from an empty build folder in two invocations
-  (`make gds`, then `make signoff`), and R9 reused R8's stages up to the
-  repair stage. Its own failures (the clock check) make the target fail.
+  invocation: R8 began from an empty build folder in two invocations, and
+  R10 ran its stages in several invocations from one cache folder (the
+  repair stage of commit 8c7615d is keyed anew, so the next full build
+  starts its placement there). Its own failures (the clock check, the
+  four-state simulation) make the target fail.
 - A double-bit error in a LIVE entry of a region whose ID the error hit can
   leave that region's live count above zero, so the region would not return
   to IDLE (Remapper interface specification, section 8.4).
