@@ -186,8 +186,11 @@ Sign-off
 ========
 
 The whole sign-off run on the layout of commit f3683f8's finish stage ran
-with the sources of that commit and 10 cores. Of its checks, these had
-finished when this record was written:
+with the sources of that commit and 10 cores, for about 2 h 25 min (its
+last check ended 8,595 s after the start), and wrote
+its figures to runs/signoff.csv (``--record``). Its verdict was SIGNOFF
+FAIL: 23 checks passed, slack, clocks and electrical were open, and rtl
+and drc failed only on the pending rows of R8's misses. The checks:
 
 ===========  =======  ==================================================
 Check        Result   Figures
@@ -226,8 +229,13 @@ clocks       open     13 of 16: clock slew 77.2 ps at TT (113 pins over
 constrained  pass     19 of 19
 sdc          pass     21 of 21
 macros       pass     7 of 7
-ir           pass     2 of 2: 1.86% on VDD, 1.94% on VSS (13.6 mV)
+ir           pass     2 of 2: 1.86% on VDD, 1.94% on VSS (13.6 mV), at
+                      130.8 mW on the workload (power)
+routing      pass     6 of 6
+goals        pass     2 of 2
 ===========  =======  ==================================================
+
+levels, faults, record, frozen, rebuilt and antenna had nothing to judge.
 
 The rtl and drc rows were removed from signoff/pending after this run.
 The 20 slew pins: the four at 0.64 ns are the reset synchronizers' bypass
@@ -239,3 +247,31 @@ over. repair_design leaves a net under case analysis alone: on R10's
 routed database it kept the pin at 639.7 ps with ``scan_mode`` held at 0
 and rebuffered the net to 22.9 ps with the case analysis lifted, which the
 repair and ECO stages now do (commit 8c7615d).
+
+ECO stage (stopped)
+===================
+
+The ECO stage of commit 8c7615d was started on R10's final database with
+12 threads while the sign-off run was in its single-threaded checks. On
+the extracted parasitics it found 64 setup, 542 hold and 20 slew or
+capacitance endpoints; it inserted 22 buffers in 21 nets over the slew
+limit (the ``scan_mode`` net among them), repaired setup to -1.6 ps (one
+endpoint, on estimated parasitics for the changed nets) and hold to
++5.0 ps with 907 hold buffers, 1,045 cells added or resized in all. Its
+detailed routing left 5,175 violations after the first pass (48 min, 45 GB
+at its peak) and was at 4,159 in the second when it was stopped: with
+sign-off's routing check beside it, 41 of the 47 GB of swap were in use.
+No ECO result exists; the stage is to run alone.
+
+Next
+====
+
+- Run the ECO stage alone on R10's final database (its repair figures
+  above), then sign off ``LAYOUT=eco``.
+- The clock tree: insertion and skew are set by the write-data store's
+  gated trees and the depth of the ungated tree; the trunk and tree need a
+  new arrangement, not a repair.
+- RTL, each change with its reason from this run: a reset of the command
+  register's data (four-state simulation), and the walker's shadow address
+  computed one stage earlier or mapped by ABC instead of the stock adder
+  map (setup at global route).

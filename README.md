@@ -31,9 +31,10 @@ and GDS, and the finish stage was run again with commit f3683f8, which
 gives each output port's net the port's name in the written netlist
 (runs/r09_rebuild.rst). A whole sign-off run in modes `func` and `shift` at
 the SS, TT and FF corners on that layout, with the sources of commit
-f3683f8, was in its last checks (routing, levels, goals, faults) when this
-was written; the checks it had finished are listed in runs/r09_rebuild.rst,
-and runs/signoff.csv still holds run R8's record.
+f3683f8, is recorded in runs/signoff.csv: 23 checks pass, slack, clocks
+and electrical are open with their rows in signoff/pending, and rtl and drc
+failed only on the pending rows of R8's misses, which the run found cleared
+and which were removed after it (SIGNOFF FAIL).
 
 Against run R8, R10 clears the `rtl` check on a routed netlist (every
 register and output proved equal to the RTL), the DRC markers on the clock
@@ -101,15 +102,15 @@ Closed:
 - The layout to GDS: clock tree with its trunk and macro leaf buffers,
   global routing with no overflow, detailed routing with no violation, fill,
   extraction, GDS and the hand-off views (runs R8 and R10), and whole
-  sign-off runs in both modes with every miss in signoff/pending (R8's
-  recorded in runs/signoff.csv).
+  sign-off runs in both modes with every miss in signoff/pending; R10's is
+  recorded in runs/signoff.csv.
 - Register names through synthesis: sign-off's `rtl` check proves R10's
   routed netlist equal to the RTL, register by register and output by
   output, and `equiv` proves it equal to the synthesised netlist.
 - Sign-off DRC on the GDS (no marker on the 131 windows drawn), LVS by
   tracing the GDS to the cells' pins, routing, grid, macros, crossings,
-  gate-level simulation, power and static IR drop (below 2% on both rails)
-  all pass on R10.
+  gate-level simulation, power (130.8 mW on the workload) and static IR
+  drop (below 2% on both rails) all pass on R10.
 - The project's own checks, each seen to fail on a bad input
   (runs/checks.rst), run by `make signoff`: on run R10 the scan shift
   simulation, utilization, SLVT share and the 256x128 check pass; the clock
@@ -131,8 +132,10 @@ Open (listed in signoff/pending where `signoff` judges them):
 - The ECO stage (`make eco`, `LAYOUT=eco`), which is to repair those
   timing and slew misses on the routed database. It now reroutes the nets
   of pins that detailed routing finds without an access point (DRT-1231,
-  which stopped it on run R8) and repairs the `scan_mode` net; it has not
-  yet completed on R10 (runs/r09_rebuild.rst).
+  which stopped it on run R8) and repairs the `scan_mode` net. On R10 its
+  repair reached -1.6 ps of setup and +5.0 ps of hold on estimated
+  parasitics, but it was stopped in its second routing pass, since beside
+  the sign-off run the machine ran out of swap (runs/r09_rebuild.rst).
 - Clock slew of 77.2 ps at TT on the write-data store (limit 60 ps, 113
   pins over, sign-off `clocks`), and port skew of 60.7 ps on one port
   register (limit 55.6 ps).
