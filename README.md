@@ -193,7 +193,10 @@ database. `make model` runs the Murphi models (outside CI).
 
 Build results go to build/, which may be a link to a cache folder; each flow
 stage is redone only when the content of its inputs changes. The stages run
-with `NUM_CORES` threads (8 by default).
+with `NUM_CORES` threads (8 by default). `CTS_AFTER=` (empty) starts the
+clock tree stage from the dplace.odb already in the build folder without
+checking the stages before it, so that later stages, the ECO stage
+included, can follow a placement whose scripts have changed since.
 
 ## Tools
 
