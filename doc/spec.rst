@@ -818,7 +818,7 @@ the APB handshake idle during the APB reset (DR-20). Any later RTL change
 needs a reason from a report, a review or a failing test, and is listed in
 this section with that reason.
 
-One change has been made since the freeze. The park queue's replay request
+Two changes have been made since the freeze. The park queue's replay request
 drives its valid, replay, drop and kind fields as constants. They had been
 flip-flops without a reset that load the same constant on every replay, so
 synthesis removed them, and the sign-off comparison of run R8's netlist
@@ -828,6 +828,15 @@ unchanged: the request is read only while the replay is valid. With this
 change and the synthesis setting that keeps register names, the same
 comparison on the synthesised netlist proves every register and output
 equal to the RTL.
+
+The second change resets the register-command fields of the main-domain APB
+bridge (command, address and write data). The four-state simulation of run
+R10's final netlist read the STATUS register with its two low bits unknown
+after both resets: two region-table rows loaded an unknown state from the
+command's write data, which had never been written, through gates that the
+command's valid does not mask. The function is unchanged, since the fields
+are read only with the command's valid; the reset takes 45 flip-flops of
+the bridge from the unknown state to zero.
 
 The floorplan fixes the outline below at the freeze, together with the macro
 placement and the pin sides of section 10.

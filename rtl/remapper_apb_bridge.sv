@@ -88,8 +88,16 @@ module remapper_apb_bridge (
     end
   end
 
+  // The command fields are reset, so that no unknown value reaches the
+  // register decoders after a reset, where gates that the command's valid
+  // does not mask would carry it into the region table (four-state
+  // simulation of run R10).
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!rst_n) begin
+      creg_write <= 1'b0;
+      creg_addr  <= '0;
+      creg_wdata <= '0;
+    end else if (start) begin
       creg_write <= bridge_write;
       creg_addr  <= bridge_addr;
       creg_wdata <= bridge_wdata;

@@ -19,8 +19,8 @@ region table (brown) and parking queue (pink).
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit ed4a347; one
-change has been made since, with its reason (doc/spec.rst section 14),
+The design is **not signed off**. The RTL was frozen at commit ed4a347; two
+changes have been made since, each with its reason (doc/spec.rst section 14),
 together with a synthesis setting that keeps the RTL's register names
 (flow/synth_names.tcl, commit 41dd646).
 
@@ -90,7 +90,7 @@ Closed:
   design review with DR-1 to DR-20 (doc/design_review.rst), integration notes.
 - Murphi models of the region protocol and the lookup pipeline (`make model`,
   model/README.rst); each counterexample is a directed test.
-- Full-size RTL (NUM_REGIONS = 32), frozen at commit ed4a347 with one change
+- Full-size RTL (NUM_REGIONS = 32), frozen at commit ed4a347 with two changes
   since (doc/spec.rst section 14), and the self-checking testbench with its
   reference model; bench, coverage and all 50 mutants pass, coverage is
   part of CI.
