@@ -41,6 +41,13 @@ set hang_reach    100.0
 # A pin moves only where that brings its sinks this much closer to the target
 set hang_gain     5.0
 
+# A tree net takes at most this many moved pins in a pass. With one, as in
+# run R10, the late write-data store gates found no free net near enough:
+# the worst gate stayed 77 ps behind its target, and on R10's placement the
+# skew read 148.0 ps at SS. With three, the same placement read 85.8 ps and
+# the insertion delay 442.0 ps instead of 496.4 ps (runs/r11_clock_hang.rst).
+set hang_share    3
+
 set hold_margin   10.0
 
 # ------------------------------------------------------------------------------
@@ -286,8 +293,8 @@ foreach leaf $leaves {
 }
 
 # Each pin goes to the net whose arrival, plus the wire to the pin and the
-# delay below it, comes closest to the target, one pin to a net. Two
-# passes, since each move changes the load of two nets.
+# delay below it, comes closest to the target, up to hang_share pins to a
+# net. Two passes, since each move changes the load of two nets.
 for {set pass 0} {$pass < 2} {incr pass} {
     update_arrivals
     set candidates [tree_nets $clk_net]
@@ -307,7 +314,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
             lassign $candidate net from time
             if {$time eq ""} continue
             set gap [distance $from $location]
-            if {$gap > $hang_reach || $net in $taken} continue
+            if {$gap > $hang_reach || ([dict exists $taken $net] && [dict get $taken $net] >= $::hang_share)} continue
             # A wire of d um on M5 adds about d * d / 600 ps
             set error [expr {abs($time + $gap * $gap / 600.0 + $below - $target)}]
             if {$error < [lindex $best 0]} {
@@ -316,7 +323,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         }
         if {[lindex $best 1] ne [$iterm getNet]} {
             lappend moves $iterm [lindex $best 1]
-            lappend taken [lindex $best 1]
+            dict incr taken [lindex $best 1]
         }
     }
     foreach {iterm net} $moves {

@@ -21,6 +21,12 @@ if {![grt::have_routes]} {
 # clocks then arrived 78 ps after the egress stage that feeds them, and hold
 # read -18.1 ps on the global route. The endpoints left are repaired here on
 # the global route's parasitics, with the router's adjustments of that stage.
+# Run R10 repaired hold to +4.2 ps here with a 5 ps margin, and its
+# extracted layout read -14.4 ps at FF (540 endpoints), 18.6 ps less; the
+# ECO stage then needed 907 hold buffers, whose rerouting made its detailed
+# routing a run of hours. The margin covers that loss here, where the
+# buffers are routed with the rest of the block.
+set hold_margin 20.0
 set_flow_dont_use 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
@@ -30,7 +36,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -14,14 +14,17 @@ set_propagated_clock [all_clocks]
 # Settings
 # ------------------------------------------------------------------------------
 
-# Run R8 lost 35 ps of setup from global route to sign-off, which the setup
-# margin covers. Its hold also fell, to -19.8 ps at FF at sign-off, but a
-# 20 ps hold margin here inserted 18,374 hold buffers (3.9% more cell area)
-# in run R9, so the hold margin stays at 10 ps.
+# Run R8 lost 35 ps of setup from global route to sign-off, and run R10
+# 37 ps (-29.2 ps here, -66.2 ps extracted, on paths through weak drivers
+# and long routed wires), which the setup margin of 40 ps covers. R8's hold
+# also fell, to -19.8 ps at FF at sign-off, but a 20 ps hold margin here
+# inserted 18,374 hold buffers (3.9% more cell area) in run R9, so the hold
+# margin stays at 10 ps on these placement parasitics; the detailed routing
+# stage adds its own on the global route's (flow/drt.tcl).
 set hold_margin      10.0
-set setup_margin     20.0
+set setup_margin     40.0
 set tns_share        25
-set clock_slew_limit 75.0
+set clock_slew_limit 65.0
 
 # scan_en is left free, as in the clock tree stage, so that its buffer tree
 # and the scan paths are repaired too
@@ -46,15 +49,23 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # some nets and close for others. In run R8 the store register that sign-off
 # found at 108 ps at TT read about 100 ps here, while 372 clock nets read
 # over 55 ps here and sign-off found only 182 pins over 60 ps. The repair
-# runs once, ahead of hold repair, since a split moves register clocks: on
-# R8's database a second round at 55 ps found 670 nets over the limit where
-# the first had found 372. Edits made inside incremental routing stopped the
+# runs ahead of hold repair, since a split moves register clocks. On R8's
+# database a second round at 55 ps on the same global route found 670 nets
+# over the limit where the first had found 372. Edits made inside incremental routing stopped the
 # next repair_design with EST-0104 (inconsistent parasitics state), so the
 # block is routed again from scratch after hold repair.
-pin_access
-global_route -congestion_iterations 100
-estimate_parasitics -global_routing
-clock_slew::repair_round $clock_slew_limit
+#
+# Run R10 repaired once at 75 ps and left 20 nets over that limit, and
+# sign-off then found 113 store register clock pins over 60 ps at TT (77.2
+# ps at worst). R8's worst pin read about the same here at SS as at
+# sign-off at TT, so the limit is now 65 ps, and a second round follows a
+# new global route for the nets that the first round left over it.
+for {set round 0} {$round < 2} {incr round} {
+    pin_access
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    if {![clock_slew::repair_round $clock_slew_limit]} break
+}
 
 # ------------------------------------------------------------------------------
 # Hold
