@@ -45,7 +45,7 @@ set hang_gain     5.0
 # run R10, the late write-data store gates found no free net near enough:
 # the worst gate stayed 77 ps behind its target, and on R10's placement the
 # skew read 148.0 ps at SS. With three, the same placement read 85.8 ps and
-# the insertion delay 442.0 ps instead of 496.4 ps (runs/r10_clock_hang.rst).
+# the insertion delay 442.0 ps instead of 496.4 ps (runs/r11_clock_hang.rst).
 set hang_share    3
 
 set hold_margin   10.0

@@ -1,5 +1,5 @@
 ..  ===========================================================================
-..  r10_clock_hang.rst: clock tree trials on run R10's placement
+..  r11_clock_hang.rst: clock tree trials on run R10's placement
 ..  ===========================================================================
 
 =============================================
