@@ -11,8 +11,9 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CTS_AFTER ?= dplace
 
 # The routed database that the GDS and the hand-off views are made from,
-# final or eco, and the stage that writes it
-LAYOUT ?= final
+# eco (the ECO stage's, by default) or final (the routing's), and the stage
+# that writes it
+LAYOUT ?= eco
 LAYOUT_STAGE := $(if $(filter eco,$(LAYOUT)),eco,finish)
 
 TIMING     := flow/timing.tcl

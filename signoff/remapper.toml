@@ -6,11 +6,11 @@ include  = "signoff/remapper.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The flow's build folder, and its routed layout: final, or eco after the
-# ECO stage (-D build=... -D layout=eco)
+# The flow's build folder, and its routed layout: eco after the ECO stage,
+# or final before it (-D build=... -D layout=final)
 [vars]
 build  = "build/flow"
-layout = "final"
+layout = "eco"
 
 [files]
 synth = "$build/synth.v"

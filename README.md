@@ -181,15 +181,18 @@ swap, global placement and scan stitching, the floorplan and SLVT checks, and
 
 `make signoff` builds everything from the committed files to GDS: the stages
 above, then repair, detailed placement, clock tree, global and detailed
-routing, fill, extraction and GDS (`make gds`), and the hand-off views (GDS,
+routing, fill, extraction, the ECO stage that repairs timing and electrical
+misses on the routed and extracted database (`make eco`), GDS (`make gds`),
+and the hand-off views (GDS,
 abstract LEF, Liberty of both corners, netlist, SPEF, SDC of both modes;
 `make views`), which are not committed. It then runs the project's own checks
 (clock insertion delay and skew at every corner and mode, utilization, SLVT
 share after every stage, no 256x128 in the netlists and the GDS, the scan
 shift simulation through every chain and the four-state simulation) and the
 whole `signoff run`. A failing check does not stop the others, and the target
-fails at the end. `make eco LAYOUT=eco` adds the ECO stage on the routed
-database. `make model` runs the Murphi models (outside CI).
+fails at the end. `LAYOUT=final` takes the GDS, the views and the checks
+from the routed database before the ECO stage instead. `make model` runs
+the Murphi models (outside CI).
 
 Build results go to build/, which may be a link to a cache folder; each flow
 stage is redone only when the content of its inputs changes. The stages run
