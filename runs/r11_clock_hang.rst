@@ -58,3 +58,30 @@ Run R11 takes v3's setting (``hang_share`` in ``flow/cts.tcl``, commit
 dd73a0e) and keeps the clusters and the trunk; the clock slew repair stays
 in the global route stage, now at 65 ps in two rounds on a new global route
 each.
+
+Trials on run R11's placement
+=============================
+
+The same copy of the stage, with three moved pins to a tree net as in R11,
+was tried on R11's detailed placement with three further settings of the
+tree builder, measured as above. R11's own clock tree stage database read
+433.9 ps of insertion delay and 78.6 ps of skew at SS (310.9 ps and 64.0 ps
+at FF), with the registers' mean clock arrival at 397.3 ps after the trunk.
+
+=====  =======================================  ================  ================  ===========  ==========
+Trial  Settings                                 SS insertion /    FF insertion /    Register     Pins over
+                                                skew (ps)         skew (ps)         mean (ps)    60 ps (SS)
+=====  =======================================  ================  ================  ===========  ==========
+e1     ``-distance_between_buffers 100``        483.4 / 165.0     344.9 / 117.6     348.3        543
+e2     tree buffers BUFx12f and BUFx16f only    439.9 / 76.5      326.2 / 69.3      392.9        336
+e3     ``-balance_levels``                      434.3 / 79.1      312.2 / 65.3      397.3        424
+=====  =======================================  ================  ================  ===========  ==========
+
+With buffers 100 um apart (e1) the register tree's clock arrives 49 ps
+earlier, but the gated trees below the clock gates do not follow, so the
+store registers set both the insertion delay and the skew. Stronger tree
+buffers alone (e2) leave fewer pins over the slew limit for about the same
+insertion delay; balancing the levels (e3) changes nothing. The insertion
+delay at SS stays about 85 ps over its limit in every trial; the register
+tree's speed-up of e1 is usable only with gated trees that are shallower or
+hung earlier.
