@@ -75,6 +75,10 @@ Trial  Settings                                 SS insertion /    FF insertion /
 e1     ``-distance_between_buffers 100``        483.4 / 165.0     344.9 / 117.6     348.3        543
 e2     tree buffers BUFx12f and BUFx16f only    439.9 / 76.5      326.2 / 69.3      392.9        336
 e3     ``-balance_levels``                      434.3 / 79.1      312.2 / 65.3      397.3        424
+e4     e1 and e2, gates hung up to 150 um       513.2 / 185.5     385.9 / 150.2     375.9        448
+       away instead of 100 um
+e5     e1, gates hung up to 150 um away,        541.5 / 205.3     385.0 / 140.0     385.7        572
+       five moved pins to a tree net
 =====  =======================================  ================  ================  ===========  ==========
 
 With buffers 100 um apart (e1) the register tree's clock arrives 49 ps
@@ -84,4 +88,5 @@ buffers alone (e2) leave fewer pins over the slew limit for about the same
 insertion delay; balancing the levels (e3) changes nothing. The insertion
 delay at SS stays about 85 ps over its limit in every trial; the register
 tree's speed-up of e1 is usable only with gated trees that are shallower or
-hung earlier.
+hung earlier. Hanging the gates further away (e4, e5) gave them longer
+wires and made the store registers later still (513.2 and 541.5 ps).
