@@ -24,9 +24,13 @@ if {![grt::have_routes]} {
 # Run R10 repaired hold to +4.2 ps here with a 5 ps margin, and its
 # extracted layout read -14.4 ps at FF (540 endpoints), 18.6 ps less; the
 # ECO stage then needed 907 hold buffers, whose rerouting made its detailed
-# routing a run of hours. The margin covers that loss here, where the
-# buffers are routed with the rest of the block.
-set hold_margin 20.0
+# routing a run of hours. A wider margin takes part of that loss here, where
+# the buffers are routed with the rest of the block. Each buffer inserted
+# inside incremental routing reroutes the nets it changed: at 20 ps, run
+# R11 found 15,783 endpoints under the margin, and its repair had not ended
+# after 65 minutes (R10's 849 buffers took about 3), so the margin is 10 ps
+# and the ECO stage repairs what extraction still finds.
+set hold_margin 10.0
 set_flow_dont_use 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
