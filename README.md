@@ -44,8 +44,18 @@ skew 173.3 ps at SS). The ECO stage, which is to repair the remaining
 timing and slew misses on the routed database, has not yet completed on
 R10.
 
+Run R11 is being built from commit 6cb477c with the reset command fields
+of the APB bridge (the RTL's second change since the freeze), clock gates
+that share tree nets, clock slew repair at 65 ps in two rounds, and wider
+setup and hold margins before routing (runs/r10_reset_margins.rst,
+runs/r11_clock_hang.rst). It reached detailed routing: on the global route
+setup is -0.4 ps against R10's -29.2 ps, and the clock tree's estimated
+skew at SS is 78.6 ps against R10's 148.0 ps. Its detailed routing, the ECO
+stage and its sign-off run have not ended yet; every sign-off figure below
+is still R10's.
+
 The function figures come from the checks of `make test` (lock, design,
-bench, coverage, mutants) on commit 41dd646 and from the R10 sign-off run.
+bench, coverage, mutants) on commit c2c772b and from the R10 sign-off run.
 The layout and sign-off figures come from the runs named in the table: R10
 (RTL and synthesis of 41dd646, later stages of f8c39fc, finish stage of
 f3683f8, 8 threads to detailed placement and 12 from the clock tree on,
@@ -62,21 +72,21 @@ Targets against measured results are listed below.
 | line and branch coverage | 90% | 99.1% / 97.2% | `make test` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make test` |
 | RTL against the routed netlist | every register equal | R10: every register and output equal (64 of 79,217 points on 20,000 random cycles) | run R10, sign-off `rtl` |
-| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -12.4 ps (R10) | run R10 |
-| setup at SS, func, global route | met | -29.2 ps (R10, 20 ps repair margin, 36 endpoints left) | run R10 |
-| hold, global route | met | -17.5 ps (R10), +4.2 ps after the routing stage's hold repair | run R10 |
+| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -12.4 ps (R10); -5.9 ps (R11) | runs R10, R11 |
+| setup at SS, func, global route | met | -29.2 ps (R10, 20 ps repair margin, 36 endpoints left); -0.4 ps (R11, 40 ps margin, 1 endpoint) | runs R10, R11 |
+| hold, global route | met | -17.5 ps (R10), +4.2 ps after the routing stage's hold repair; R11: -19.5 ps, +10.0 ps after it | runs R10, R11 |
 | setup at SS, func, routed (sign-off) | met | -66.2 ps (68 endpoints, TNS -1.13 ns); R8: -43.5 ps | run R10, sign-off `slack` |
 | hold, routed (sign-off) | met | -14.4 ps FF (540 endpoints, TNS -1.60 ns), -0.3 ps TT (1 endpoint), met at SS | run R10, sign-off `slack` |
 | shift mode, routed | met | setup +1,485 ps; hold as func | run R10 |
 | slew and capacitance | Liberty limits | 20 pins over the slew limit at SS, worst 0.64 ns (scan_mode's net); 1 output 0.7 fF over its capacitance limit; R8: 2,095 pins over | run R10, sign-off `electrical` |
 | clock slew at TT | 60 ps | 77.2 ps, 113 pins over; R8: 107.9 ps, 182 pins | run R10, sign-off `clocks` |
 | port skew | 55.6 ps | 60.7 ps on 1 of 1,434 port registers (func, SS) | run R10, sign-off `clocks` |
-| clock insertion / skew at SS | 350 / 80 ps | 504.8 / 173.3 ps; FF 366.9 / 136.6 ps (extracted), missed | run R10, `scripts/clock_tree_check.tcl` |
+| clock insertion / skew at SS | 350 / 80 ps | 504.8 / 173.3 ps; FF 366.9 / 136.6 ps (extracted), missed; R11 after the clock tree, on placement parasitics: 433.9 / 78.6 ps, FF 310.9 / 64.0 ps | runs R10, R11, `scripts/clock_tree_check.tcl` |
 | SLVT share | at most 32% of cells | 2.7% after the clock tree, 3.4% after global route, 3.3% routed | run R10, `flow/slvt_share.tcl` |
 | starting utilization | 53% | 52.1% at the floorplan, 57.1% placed, 59.4% after the clock tree, 59.6% routed | run R10, `scripts/utilization_check.tcl` |
 | no 256x128 in netlist and GDS | none | none in the synthesised and final netlists and the GDS | run R10, `scripts/check_no_256x128.tcl` |
 | scan chains | every chain shifts | 8 of 8 on the final netlist | run R10, `scripts/scan_shift_sim.sh` |
-| control outputs known after reset | no X | STATUS bits 1:0 unknown 98 ns after the APB reset (four-state pessimism, see below); R8: none | run R10, `scripts/four_state_sim.sh` |
+| control outputs known after reset | no X | STATUS bits 1:0 unknown 98 ns after the APB reset (four-state pessimism, see below); R8: none; R11's synthesised netlist: none | runs R10, R11, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 113,126 after synthesis, 133,268 routed (without tap and fill cells) | run R10 |
 | global routing overflow | none | none | run R10 |
 | detailed routing violations | none | none after 8 passes (2 h 46 min, 12 threads) | run R10 |
@@ -129,8 +139,10 @@ Open (listed in signoff/pending where `signoff` judges them):
   repair and ECO stages now lift it on `scan_mode` (commit 8c7615d), which on
   R10's routed database took that pin to 22.9 ps. Not yet judged on a new
   layout.
-- The ECO stage (`make eco`, `LAYOUT=eco`), which is to repair those
-  timing and slew misses on the routed database. It now reroutes the nets
+- The ECO stage (`make eco`; the layout that `make signoff` takes by
+  default since commit 69c6be5), which is to repair those timing and slew
+  misses on the routed database. On R11 it follows detailed routing and
+  has not run yet. It now reroutes the nets
   of pins that detailed routing finds without an access point (DRT-1231,
   which stopped it on run R8) and repairs the `scan_mode` net. On R10 its
   repair reached -1.6 ps of setup and +5.0 ps of hold on estimated
@@ -144,15 +156,22 @@ Open (listed in signoff/pending where `signoff` judges them):
   and 139.6 ps). The latest sinks are write-data store registers behind
   their gated trees, and even the earliest sink, a table bank register,
   arrives at 331.5 ps (runs/r06_scan_groups.rst, runs/r09_rebuild.rst).
+  Gates that share tree nets brought R11's estimated skew after the clock
+  tree to 78.6 ps at SS, but its insertion delay to only 433.9 ps; trials
+  of the tree builder's settings did not bring it nearer, since the store
+  registers' gated trees below their clock gates are three buffer levels
+  deep (runs/r11_clock_hang.rst).
 - The four-state simulation fails on R10's final netlist: two region state
   registers load X after reset from the command register's data, which is
   not reset, through gates where the command's valid does not mask it. The
   `rtl` check proves these registers equal to the RTL in two-valued logic,
-  so the X is the simulation's pessimism; a reset of that data register
-  would remove it (runs/r09_rebuild.rst).
-- Setup at global route (-29.2 ps in R10) is bound by the walker's shadow
+  so the X is the simulation's pessimism. The RTL now resets those fields
+  (commit c2c772b), and the simulation passes on R11's synthesised
+  netlist; R11's routed netlist is not yet checked.
+- Setup at global route (-29.2 ps in R10) was bound by the walker's shadow
   address adder, a ripple chain of eleven full adders from the stock adder
-  map, into the egress stage.
+  map, into the egress stage; with a 40 ps margin R11's repair met it there
+  (-0.4 ps, on another path).
 - The cell count is about twice the 50,000-cell estimate (runs R1 and R10);
   the storage that the plan's buffer depths require dominates.
 - Detailed routing holds about 47 GB (R8 on 8 threads, 2 h 58 min; R10 on
@@ -160,9 +179,9 @@ Open (listed in signoff/pending where `signoff` judges them):
   machine of 48 GB with a swap file of as much again.
 - `make signoff` has not yet run from a clean checkout in a single
   invocation: R8 began from an empty build folder in two invocations, and
-  R10 ran its stages in several invocations from one cache folder (the
-  repair stage of commit 8c7615d is keyed anew, so the next full build
-  starts its placement there). Its own failures (the clock check, the
+  R10 ran its stages in several invocations from one cache folder, and
+  R11 in three (synthesis to detailed placement, then the clock tree on,
+  started again at the routing stage). Its own failures (the clock check, the
   four-state simulation) make the target fail.
 - A double-bit error in a LIVE entry of a region whose ID the error hit can
   leave that region's live count above zero, so the region would not return
