@@ -84,12 +84,13 @@ The routing stage first repaired hold on the global route with a margin of
 a stack sample showed the repair rerouting the changed nets after each
 buffer (``RepairHold::makeHoldDelay`` into
 ``GlobalRouter::updateDirtyRoutes``). The stage was stopped and run again
-with a 10 ps margin (commit 6cb477c): 586 endpoints, 538 buffers, hold
-+10.0 ps on the global route.
+with a 10 ps margin (commit 6cb477c): 586 endpoints, 538 buffers, and
+after legalisation and the incremental route hold read +8.8 ps and setup
+-0.4 ps on the global route.
 
-The detailed router's passes so far (12 threads; the router held 47.8 GB at
-its peak, with up to 23 GB in swap), as read while the router
-was in its sixth pass:
+The detailed router's passes are listed below (12 threads, 2 h 48 min;
+the stage took 10,583 s with its hold repair). The router held 47.8 GB at
+its peak, with up to 23 GB in swap, and ended with no violation.
 
 =====  ==========  ==========  ==========
 Pass   R10         R11         R11 time
@@ -100,4 +101,45 @@ Pass   R10         R11         R11 time
 3      420         413         22 min
 4      26          86          10 min
 5      2           13          14 min
+6      2           1           3 min
+7      0           0           6 min
 =====  ==========  ==========  ==========
+
+Extracted timing
+================
+
+The finish stage (495 s) placed fill, extracted the layout and reported
+timing with the extracted parasitics at both corners, one session a mode.
+The routed design has 131,890 cells without tap and fill cells, 21,021 um2
+with the taps (R10: 133,268 and 21,127 um2).
+
+=====  ======  ==========  ============  =========  ============
+Mode   Corner  Setup (ps)  Setup TNS     Hold (ps)  Hold TNS
+=====  ======  ==========  ============  =========  ============
+func   SS      -74.6       -0.49 ns      +21.0      0
+func   FF      +240.7      0             -4.4       -0.04 ns
+shift  SS      +1,507.5    0             +29.3      0
+shift  FF      +1,725.8    0             -4.4       -0.04 ns
+=====  ======  ==========  ============  =========  ============
+
+Hold improved from R10's -14.4 ps (TNS -1.60 ns) to -4.4 ps (TNS -0.04 ns);
+its misses are now the free lists' macro address and data inputs, whose
+50 ps hold the FF corner misses by a few ps. Setup lost 74 ps from the
+global route, where R10 lost 37 ps: the worst path again ends in the
+decide stage (``u_lookup/c_syndrome[6]`` into ``u_decide/settle_valid``,
+-74.6 ps) through BUFx2 and BUFx3 drivers with fan-outs of 7 to 10 and
+slews of 80 to 136 ps, an AND3x1 at 235 ps of slew on 21.0 fF and an
+AND3x4 that drives 34.6 fF at the endpoint (220 ps of slew), and its
+capture clock arrives 47.8 ps before the launch clock (326.6 against
+374.4 ps). The next four paths (-28.9 to -23.6 ps) run from the decide
+stage into the egress stage's ``media_req_wdata`` registers through a
+chain of BUFx2 drivers of fan-out 10 at 190 to 238 ps of slew.
+
+The ECO stage began on this database with 38 setup, 24 hold and 8 slew,
+capacitance or fan-out violations.
+
+Project checks
+==============
+
+The four-state simulation passed on the final netlist (no control output
+unknown after the resets; R10's failed).

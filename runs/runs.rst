@@ -17,11 +17,9 @@ slack is from extracted parasitics after detailed routing, and its DRC count
 is the detailed router's. R9's slack and hold are from global routing; its
 detailed routing ended but the stage failed its supply check and the
 database was lost. R10's slack and DRC count are taken as R8's, and its
-area on the routed database, with the routing stage's hold buffers. R11
-was still in detailed routing when this row was written: its slack and
-hold are from global routing (hold after the routing stage's repair), its
-DRC count the router's after its sixth pass, and its area from global
-routing. Area
+area on the routed database, with the routing stage's hold buffers. R11's
+figures are taken as R10's; its ECO stage and sign-off run had not ended
+when the row was written. Area
 is the standard-cell area with tap cells; the 20 macros add 13,804 um2
 (Liberty area). A record of each run follows the table.
 
@@ -38,5 +36,5 @@ R7   r05_clock_tree              detailed route   -2.4        -0.015       -26.8
 R8   r07_routed                  GDS, sign-off    -43.5       -5.57        -19.8     0         0      20,802
 R9   r08_repairs                 detailed route   +3.2        0.0          -18.1     0         n/a    20,808
 R10  r09_rebuild                 GDS, sign-off    -66.2       -1.08        -14.4     0         0      21,127
-R11  r10_reset_margins           detailed route   -0.4        -0.0004      +10.0     0         13     20,982
+R11  r10_reset_margins           extraction       -74.6       -0.49        -4.4      0         0      21,021
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
