@@ -12,7 +12,7 @@ for the free lists), a 900 MHz main clock and a 100 MHz APB clock.
 
 ![Layout by unit](runs/layout_routed.png)
 
-The picture shows the routed design (run R10): the table and free-list
+The picture shows the routed design (run R11, before its ECO stage): the table and free-list
 macros in two rows (grey), the egress and write-data store (blue) at the
 east end, the table banks (orange) along both rows, the walker (green),
 region table (brown) and parking queue (pink).
@@ -48,11 +48,13 @@ Run R11 is being built from commit 6cb477c with the reset command fields
 of the APB bridge (the RTL's second change since the freeze), clock gates
 that share tree nets, clock slew repair at 65 ps in two rounds, and wider
 setup and hold margins before routing (runs/r10_reset_margins.rst,
-runs/r11_clock_hang.rst). It reached detailed routing: on the global route
-setup is -0.4 ps against R10's -29.2 ps, and the clock tree's estimated
-skew at SS is 78.6 ps against R10's 148.0 ps. Its detailed routing, the ECO
-stage and its sign-off run have not ended yet; every sign-off figure below
-is still R10's.
+runs/r11_clock_hang.rst). It was routed with no violation and extracted:
+hold at FF improved to -4.4 ps (R10: -14.4 ps, TNS -1.60 ns), setup at SS
+lost 74 ps from the global route to -74.6 ps (R10: -66.2 ps), the clock
+tree's estimated skew at SS after the tree is 78.6 ps (R10: 148.0 ps), and
+the four-state simulation passes on its final netlist. Its ECO stage and
+its sign-off run have not ended yet; every sign-off figure below is still
+R10's.
 
 The function figures come from the checks of `make test` (lock, design,
 bench, coverage, mutants) on commit c2c772b and from the R10 sign-off run.
@@ -86,7 +88,7 @@ Targets against measured results are listed below.
 | starting utilization | 53% | 52.1% at the floorplan, 57.1% placed, 59.4% after the clock tree, 59.6% routed | run R10, `scripts/utilization_check.tcl` |
 | no 256x128 in netlist and GDS | none | none in the synthesised and final netlists and the GDS | run R10, `scripts/check_no_256x128.tcl` |
 | scan chains | every chain shifts | 8 of 8 on the final netlist | run R10, `scripts/scan_shift_sim.sh` |
-| control outputs known after reset | no X | STATUS bits 1:0 unknown 98 ns after the APB reset (four-state pessimism, see below); R8: none; R11's synthesised netlist: none | runs R10, R11, `scripts/four_state_sim.sh` |
+| control outputs known after reset | no X | STATUS bits 1:0 unknown 98 ns after the APB reset (four-state pessimism, see below); R8: none; R11's synthesised and final netlists: none | runs R10, R11, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 113,126 after synthesis, 133,268 routed (without tap and fill cells) | run R10 |
 | global routing overflow | none | none | run R10 |
 | detailed routing violations | none | none after 8 passes (2 h 46 min, 12 threads) | run R10 |
@@ -131,7 +133,10 @@ Open (listed in signoff/pending where `signoff` judges them):
   at SS (68 endpoints), through weak drivers on routed wires into the
   decide stage; hold -14.4 ps at FF (540 endpoints, write-data store
   registers behind the egress stage) and -0.3 ps at TT (1 endpoint), the
-  same in shift.
+  same in shift. R11's extracted layout reads -74.6 ps of setup at SS
+  (the same decide-stage endpoints, weak drivers on routed wires and a
+  capture clock 47.8 ps early) and -4.4 ps of hold at FF (macro inputs),
+  before its ECO stage.
 - 20 pins over the slew limit at SS, the worst four at 0.64 ns on the reset
   synchronizers' bypass gates, fed by `scan_mode`'s port buffer 290 um
   away, and one output 0.7 fF over its capacitance limit (sign-off
@@ -166,8 +171,9 @@ Open (listed in signoff/pending where `signoff` judges them):
   not reset, through gates where the command's valid does not mask it. The
   `rtl` check proves these registers equal to the RTL in two-valued logic,
   so the X is the simulation's pessimism. The RTL now resets those fields
-  (commit c2c772b), and the simulation passes on R11's synthesised
-  netlist; R11's routed netlist is not yet checked.
+  (commit c2c772b), and the simulation passes on R11's synthesised and
+  final netlists; the row stays in signoff/pending until the layout that
+  sign-off judges is R11's.
 - Setup at global route (-29.2 ps in R10) was bound by the walker's shadow
   address adder, a ripple chain of eleven full adders from the stock adder
   map, into the egress stage; with a 40 ps margin R11's repair met it there
