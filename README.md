@@ -12,10 +12,10 @@ for the free lists), a 900 MHz main clock and a 100 MHz APB clock.
 
 ![Layout by unit](runs/layout_routed.png)
 
-The picture shows the routed design (run R11, before its ECO stage): the table and free-list
-macros in two rows (grey), the egress and write-data store (blue) at the
-east end, the table banks (orange) along both rows, the walker (green),
-region table (brown) and parking queue (pink).
+The picture shows the routed design (run R11, before its ECO stage): the
+table and free-list macros in two rows (grey), the egress and write-data
+store (blue) at the east end, the table banks (orange) along both rows,
+the walker (green), region table (brown) and parking queue (pink).
 
 ## Status
 
