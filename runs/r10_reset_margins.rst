@@ -142,4 +142,19 @@ Project checks
 ==============
 
 The four-state simulation passed on the final netlist (no control output
-unknown after the resets; R10's failed).
+unknown after the resets; R10's failed), and the scan shift simulation
+shifted all eight chains (25,696 ``clk`` and 93 ``pclk`` flip-flops).
+``scripts/clock_tree_check.tcl`` on the extracted layout in mode func, over
+all 25,716 sinks of ``clk`` with the 20 macros:
+
+======  ===================  ===================  ===============
+Corner  Insertion (ps)       Skew (ps)            R10 (ps)
+======  ===================  ===================  ===============
+SS      434.9 (limit 350)    93.0 (limit 80)      504.8 / 173.3
+FF      314.3                77.2                 366.9 / 136.6
+======  ===================  ===================  ===============
+
+The latest sink at SS is a write-data store register
+(``u_egress/g_store[8].word[209]``), the earliest a table macro's clock
+pin (``u_bank[0]/u_way[1]/u_ram``, 341.9 ps). Both limits are met at FF
+and missed at SS.

@@ -83,11 +83,11 @@ Targets against measured results are listed below.
 | slew and capacitance | Liberty limits | 20 pins over the slew limit at SS, worst 0.64 ns (scan_mode's net); 1 output 0.7 fF over its capacitance limit; R8: 2,095 pins over | run R10, sign-off `electrical` |
 | clock slew at TT | 60 ps | 77.2 ps, 113 pins over; R8: 107.9 ps, 182 pins | run R10, sign-off `clocks` |
 | port skew | 55.6 ps | 60.7 ps on 1 of 1,434 port registers (func, SS) | run R10, sign-off `clocks` |
-| clock insertion / skew at SS | 350 / 80 ps | 504.8 / 173.3 ps; FF 366.9 / 136.6 ps (extracted), missed; R11 after the clock tree, on placement parasitics: 433.9 / 78.6 ps, FF 310.9 / 64.0 ps | runs R10, R11, `scripts/clock_tree_check.tcl` |
+| clock insertion / skew at SS | 350 / 80 ps | R11 extracted, func: 434.9 / 93.0 ps, FF 314.3 / 77.2 ps (met at FF, missed at SS); R10: 504.8 / 173.3 ps, FF 366.9 / 136.6 ps | runs R10, R11, `scripts/clock_tree_check.tcl` |
 | SLVT share | at most 32% of cells | 2.7% after the clock tree, 3.4% after global route, 3.3% routed | run R10, `flow/slvt_share.tcl` |
 | starting utilization | 53% | 52.1% at the floorplan, 57.1% placed, 59.4% after the clock tree, 59.6% routed | run R10, `scripts/utilization_check.tcl` |
 | no 256x128 in netlist and GDS | none | none in the synthesised and final netlists and the GDS | run R10, `scripts/check_no_256x128.tcl` |
-| scan chains | every chain shifts | 8 of 8 on the final netlist | run R10, `scripts/scan_shift_sim.sh` |
+| scan chains | every chain shifts | 8 of 8 on the final netlist (R10 and R11) | runs R10, R11, `scripts/scan_shift_sim.sh` |
 | control outputs known after reset | no X | STATUS bits 1:0 unknown 98 ns after the APB reset (four-state pessimism, see below); R8: none; R11's synthesised and final netlists: none | runs R10, R11, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 113,126 after synthesis, 133,268 routed (without tap and fill cells) | run R10 |
 | global routing overflow | none | none | run R10 |
@@ -161,8 +161,9 @@ Open (listed in signoff/pending where `signoff` judges them):
   and 139.6 ps). The latest sinks are write-data store registers behind
   their gated trees, and even the earliest sink, a table bank register,
   arrives at 331.5 ps (runs/r06_scan_groups.rst, runs/r09_rebuild.rst).
-  Gates that share tree nets brought R11's estimated skew after the clock
-  tree to 78.6 ps at SS, but its insertion delay to only 433.9 ps; trials
+  Gates that share tree nets brought R11's extracted layout to 434.9 ps
+  and 93.0 ps at SS and 314.3 ps and 77.2 ps at FF in mode func, which
+  meets both limits at FF only; trials
   of the tree builder's settings did not bring it nearer, since the store
   registers' gated trees below their clock gates are three buffer levels
   deep (runs/r11_clock_hang.rst).
