@@ -122,7 +122,11 @@ The findings are listed below.
        split or upsize the clock nets whose slew exceeds 75 ps at SS on
        global-route parasitics; on R10 sign-off still reads 77.2 ps of clock
        slew at TT on a store register (limit 60 ps, 113 pins over, against
-       R8's 107.9 ps and 182 pins).
+       R8's 107.9 ps and 182 pins). In R11 the gates and leaves may share
+       a tree net, three to a net: its extracted layout reads 434.9 ps of
+       insertion and 93.0 ps of skew at SS and 314.3 ps and 77.2 ps at FF
+       in mode func, so the limits are met at FF only
+       (runs/r10_reset_margins.rst, runs/r11_clock_hang.rst).
    * - DR-10
      - A replay after a correctable error leaves at edge 9 or later, and the
        reads behind it are replayed too.
