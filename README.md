@@ -146,8 +146,9 @@ Open (listed in signoff/pending where `signoff` judges them):
   layout.
 - The ECO stage (`make eco`; the layout that `make signoff` takes by
   default since commit 69c6be5), which is to repair those timing and slew
-  misses on the routed database. On R11 it follows detailed routing and
-  has not run yet. It now reroutes the nets
+  misses on the routed database. On R11's extracted layout it found 38
+  setup, 24 hold and 8 slew, capacitance or fan-out violations and changed
+  192 cells; its routing had not ended when this was written. It now reroutes the nets
   of pins that detailed routing finds without an access point (DRT-1231,
   which stopped it on run R8) and repairs the `scan_mode` net. On R10 its
   repair reached -1.6 ps of setup and +5.0 ps of hold on estimated
