@@ -148,7 +148,10 @@ Open (listed in signoff/pending where `signoff` judges them):
   default since commit 69c6be5), which is to repair those timing and slew
   misses on the routed database. On R11's extracted layout it found 38
   setup, 24 hold and 8 slew, capacitance or fan-out violations and changed
-  192 cells; its routing had not ended when this was written. It now reroutes the nets
+  192 cells. Its first detailed routing stopped after pass 0 with
+  DRT-1231 on a scan-enable pin that it had not touched; the stage
+  rerouted that net and routed again, which had not ended when this was
+  written. It now reroutes the nets
   of pins that detailed routing finds without an access point (DRT-1231,
   which stopped it on run R8) and repairs the `scan_mode` net. On R10 its
   repair reached -1.6 ps of setup and +5.0 ps of hold on estimated
