@@ -149,8 +149,8 @@ Open (listed in signoff/pending where `signoff` judges them):
   misses on the routed database. On R11's extracted layout it found 38
   setup, 24 hold and 8 slew, capacitance or fan-out violations and changed
   192 cells. Its first detailed routing stopped after pass 0 with
-  DRT-1231 on a scan-enable pin that it had not touched; the stage
-  rerouted that net and routed again, which had not ended when this was
+  DRT-1231 (a store register's scan-enable pin without an access point);
+  the stage rerouted that pin's net and routed again, which had not ended when this was
   written. It now reroutes the nets
   of pins that detailed routing finds without an access point (DRT-1231,
   which stopped it on run R8) and repairs the `scan_mode` net. On R10 its
