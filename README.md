@@ -146,17 +146,19 @@ Open (listed in signoff/pending where `signoff` judges them):
   layout.
 - The ECO stage (`make eco`; the layout that `make signoff` takes by
   default since commit 69c6be5), which is to repair those timing and slew
-  misses on the routed database. On R11's extracted layout it found 38
-  setup, 24 hold and 8 slew, capacitance or fan-out violations and changed
-  192 cells. Its first detailed routing stopped after pass 0 with
-  DRT-1231 (a store register's scan-enable pin without an access point);
-  the stage rerouted that pin's net and routed again, which had not ended when this was
-  written. It now reroutes the nets
-  of pins that detailed routing finds without an access point (DRT-1231,
-  which stopped it on run R8) and repairs the `scan_mode` net. On R10 its
-  repair reached -1.6 ps of setup and +5.0 ps of hold on estimated
-  parasitics, but it was stopped in its second routing pass, since beside
-  the sign-off run the machine ran out of swap (runs/r09_rebuild.rst).
+  misses on the routed database. It reroutes the nets of pins that
+  detailed routing finds without an access point (DRT-1231, which stopped
+  it on run R8) and repairs the `scan_mode` net. On R10 its repair reached
+  -1.6 ps of setup and +5.0 ps of hold on estimated parasitics, but it was
+  stopped in its second routing pass, since beside the sign-off run the
+  machine ran out of swap (runs/r09_rebuild.rst). On R11's extracted
+  layout it found 38 setup, 24 hold and 8 slew, capacitance or fan-out
+  violations and changed 192 cells. Its first detailed routing stopped
+  near the end of its first pass (24 minutes in) with DRT-1231, a store
+  register's scan-enable pin without an access point; the stage rerouted
+  that pin's net and routed again. The second attempt's first pass left
+  5,371 violations (R10's ECO: 5,175), and it had not ended when this was
+  written.
 - Clock slew of 77.2 ps at TT on the write-data store (limit 60 ps, 113
   pins over, sign-off `clocks`), and port skew of 60.7 ps on one port
   register (limit 55.6 ps).
