@@ -158,3 +158,16 @@ The latest sink at SS is a write-data store register
 (``u_egress/g_store[8].word[209]``), the earliest a table macro's clock
 pin (``u_bank[0]/u_way[1]/u_ram``, 341.9 ps). Both limits are met at FF
 and missed at SS.
+
+ECO stage
+=========
+
+The ECO stage (``flow/eco.tcl``) read the final database and its SPEF and
+found 38 setup, 24 hold and 8 slew, capacitance or fan-out violations. Its
+repair changed 192 cells. Its first detailed routing stopped near the end
+of the first pass, 24 minutes in, with DRT-1231 on
+``u_egress/g_store[3].word[25]`` pin SE; the stage destroyed that net's
+wire and routed again, as it provides. The second attempt's first pass
+left 5,371 violations (R10's ECO stage: 5,175). The attempt had not ended
+when this record was written, so no ECO layout of R11 exists yet; the
+sign-off run on it follows the stage.
