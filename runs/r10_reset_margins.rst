@@ -168,6 +168,7 @@ repair changed 192 cells. Its first detailed routing stopped near the end
 of the first pass, 24 minutes in, with DRT-1231 on
 ``u_egress/g_store[3].word[25]`` pin SE; the stage destroyed that net's
 wire and routed again, as it provides. The second attempt's first pass
-left 5,371 violations (R10's ECO stage: 5,175). The attempt had not ended
+left 5,371 violations (R10's ECO stage: 5,175) and its second 3,545 (R10's
+was stopped in that pass at 4,159). The attempt had not ended
 when this record was written, so no ECO layout of R11 exists yet; the
 sign-off run on it follows the stage.

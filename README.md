@@ -156,9 +156,9 @@ Open (listed in signoff/pending where `signoff` judges them):
   violations and changed 192 cells. Its first detailed routing stopped
   near the end of its first pass (24 minutes in) with DRT-1231, a store
   register's scan-enable pin without an access point; the stage rerouted
-  that pin's net and routed again. The second attempt's first pass left
-  5,371 violations (R10's ECO: 5,175), and it had not ended when this was
-  written.
+  that pin's net and routed again. The second attempt's first two passes
+  left 5,371 and 3,545 violations (R10's ECO: 5,175, then stopped at
+  4,159), and it had not ended when this was written.
 - Clock slew of 77.2 ps at TT on the write-data store (limit 60 ps, 113
   pins over, sign-off `clocks`), and port skew of 60.7 ps on one port
   register (limit 55.6 ps).
