@@ -82,6 +82,18 @@ the same layout). By those results a run on this layout with the current
 pending list and record would leave slack and clocks open (SIGNOFF OPEN,
 not signed off); that run has not been made.
 
+Run R13 is `make signoff NUM_CORES=12` from a clean checkout of commit
+cfc8787 sharing R12's build folder (runs/r13_eco_release.rst). It reused
+every stage to the finish stage and ran the ECO stage of commit 5836fc5
+for the first time at full size (2 h 18 min): the repair was R12's (192
+cells), the first routing attempt stopped with DRT-1231 on the same
+scan-enable pin, and the second, in a session of its own, routed to no
+violation in 7 passes (1 h 26 min). Timing on its extraction is R12's
+(setup -37.2 ps at SS, hold +3.9 ps at FF), and the project's own checks
+gave R12's results (the clock check fails at SS, the others pass). Its
+whole sign-off run on that layout was still running when this was
+written.
+
 The function figures come from the checks of `make test` (lock, design,
 bench, coverage, mutants) on commit c2c772b and from the R12 sign-off run.
 The layout and sign-off figures come from the runs named in the table: R12
@@ -118,7 +130,7 @@ Targets against measured results are listed below.
 | control outputs known after reset | no X | none on the ECO netlist (R11: none; R10: STATUS bits 1:0 unknown, four-state pessimism, before the RTL reset them) | runs R12, R11, R10, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 112,969 after synthesis, 131,989 after the ECO stage (without tap and fill cells) | runs R11, R12 |
 | global routing overflow | none | none | run R12 |
-| detailed routing violations | none | routing stage: none after 8 passes (4 h 6 min, 12 threads); ECO stage: 2,397 (see below) | run R12 |
+| detailed routing violations | none | routing stage: none after 8 passes (4 h 6 min, 12 threads, R12); ECO stage: none after 7 passes of its second attempt (R13; R12: 2,397) | runs R12, R13 |
 | routing (sign-off) | no open or short | none on the ECO layout | run R12, sign-off `routing` |
 | DRC (sign-off deck) | none | none (131 of the die's 651 windows) | run R12, sign-off `drc` |
 | power on the workload | reported | 130.8 mW (TT, func), 111.6 mW of it in the macros | run R12, sign-off `power` |
@@ -147,6 +159,14 @@ Closed:
   latest R12's on its ECO layout; runs/signoff.csv holds R10's recorded
   figures, which R12's lie within 2% of, with setup and hold renewed from
   R12's ECO layout (`signoff run --only slack --record`).
+- The ECO stage (`make eco`, the layout that `make signoff` takes by
+  default): repair on the extracted layout, detailed routing in a session
+  of its own for each attempt, then fill, checks and extraction. On run
+  R13 it repaired 38 setup, 24 hold and 8 electrical misses with 192
+  changed cells, and its second routing attempt ended with no violation
+  after the first had stopped with DRT-1231 on a store register's
+  scan-enable pin (runs/r13_eco_release.rst; R12, attempts in one
+  session: 2,397 violations). One attempt of its routing holds 47.8 GB.
 - Register names through synthesis: sign-off's `rtl` check proves R10's
   routed netlist equal to the RTL, register by register and output by
   output, and `equiv` proves it equal to the synthesised netlist.
@@ -168,20 +188,6 @@ Open (listed in signoff/pending where `signoff` judges them):
   meets in both modes at every corner, and every slew and capacitance
   limit is met (sign-off `electrical`; R10: -66.2 ps of setup on 68
   endpoints, -14.4 ps of hold at FF, 20 pins over the slew limit).
-- The ECO stage's detailed routing (`make eco`, the layout that
-  `make signoff` takes by default). On R12 the stage repaired the timing
-  and electrical misses above with 192 changed cells, but its first
-  routing attempt stopped 32 minutes into its first pass with DRT-1231
-  (a store register's scan-enable pin without an access point, as on R11),
-  and the second attempt, in the same session, started from the 2,397
-  violations the first had left and ended with exactly them after 64
-  passes (half on clock nets with the tree's non-default rule beside the
-  M1 and M2 rails). Commit 5836fc5 runs each attempt in a new session
-  from the repaired database, with the nets of every DRT-1231 pin so far
-  unrouted; it has not yet run at full size. One attempt of the ECO's
-  detailed routing takes longer than the rest of the stage together (R10's
-  ECO was stopped in its second routing pass when, beside the sign-off
-  run, the machine ran out of swap).
 - Clock slew of 73.9 ps at TT on an egress register's clock pin (limit
   60 ps, 18 of 25,789 pins over, sign-off `clocks`, R12 after its ECO
   stage; R10: 77.2 ps on 113 pins). Port skew now meets its limit (42.3 ps
