@@ -86,3 +86,60 @@ four-state simulation      pass     no control output unknown after reset
 =========================  =======  ==========================================
 
 Every figure is R12's: the ECO stage changed the routing only.
+
+A shorter clock tree, a study on R12's placement
+================================================
+
+While the sign-off run ran, variants of the clock tree stage were built
+on R12's detailed placement with ``scripts/cts_study.py``, which writes a
+copy of ``flow/cts.tcl`` with the changes below and without its repair,
+4 threads each. Insertion delay and skew are from
+``scripts/clock_tree_check.tcl`` in mode func on placement parasitics
+(clock wires as M5), which read R12's own clock tree database at 433.9 ps
+and 78.6 ps (SS) against 436.3 ps and 93.5 ps on its extracted ECO layout;
+the register mean is that of the 7,176 registers on the ungated tree after
+the trunk, from the stage's log.
+
+=====  ===========================================  ==============  ==============  ========
+Trial  Changes to the stage                         SS insertion /  FF insertion /  Register
+                                                    skew (ps)       skew (ps)       mean (ps)
+=====  ===========================================  ==============  ==============  ========
+R12    none (the stage's own database)              433.9 / 78.6    310.9 / 64.0    397.3
+x1     splitter and the gates' root buffers         442.6 / 130.8   327.4 / 105.3   386.1
+       bypassed, gates ICGx4 SLVT, leaf buffers
+       BUFx16f
+x2     x1, a trunk buffer every 85 um               not measured    not measured    390.5
+x3     x1, ``-distance_between_buffers 100``        465.7 / 162.1   337.2 / 121.1   331.8
+x4     x3, tree buffers BUFx12f and BUFx16f only    467.8 / 164.1   340.3 / 123.4   330.5
+x5     x3, gates cloned to at most 128 registers    501.4 / 196.2   372.6 / 151.2   343.1
+       each (226 gates)
+x6     x3, gates cloned to at most 64 (384 gates)   457.7 / 167.2   334.2 / 121.9   340.9
+x7     x6, a feeder buffer for late gates on an     508.6 / 204.7   388.3 / 164.6   366.1
+       early tree net (17 feeders)
+x8     x3 with those feeders (19)                   457.6 / 120.2   334.1 / 84.9    383.4
+=====  ===========================================  ==============  ==============  ========
+
+Findings:
+
+- The builder's own buffers cost the register tree about 11 ps (x1): a
+  splitter right after the trunk and a root buffer after each gate. With
+  buffers 100 um apart (x3) the register tree reaches a mean of 331.8 ps
+  after the trunk, 65.5 ps earlier than R12's, with its earliest register
+  at 303.6 ps, so the ungated registers alone could meet the limit.
+- The gated registers do not follow. Below each store gate there are still
+  a gate and two buffer levels (about 135 ps), so the gate has to be fed
+  about 40 ps after the register tree's root, and no net that early lies
+  within reach of the store gates at the east end: in x3 the worst gate or
+  leaf is 88.6 ps late and the skew 162.1 ps.
+- Clones of the gates (x5, x6) take a level off below them, but the many
+  copies hang on late nets, and on the latest paths an ICGx4 copy that
+  drives the leaf buffers of 128 registers takes 90.4 ps, of 64 registers
+  59.1 ps.
+- Feeder buffers hung on the earliest nets (x7, x8) load those nets with
+  long unbuffered wires (63 to 82 ps of wire after the tree's root), which
+  makes every register later.
+
+The clock gates need a buffered tree of their own from the trunk's end,
+balanced against the register tree with the spacing of x3, rather than
+places on the register tree; the stage's hanging of gates on tree nets
+cannot give it. No variant was taken into the flow.
