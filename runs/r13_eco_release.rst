@@ -139,7 +139,46 @@ Findings:
   long unbuffered wires (63 to 82 ps of wire after the tree's root), which
   makes every register later.
 
-The clock gates need a buffered tree of their own from the trunk's end,
-balanced against the register tree with the spacing of x3, rather than
-places on the register tree; the stage's hanging of gates on tree nets
-cannot give it. No variant was taken into the flow.
+The clock gates therefore need a buffered tree of their own from the
+trunk's end, rather than places on the register tree. Trials g1 to g8
+build one (``X_GATE_TREE`` in ``scripts/cts_study.py``): every gate is
+taken off the builder's trees, the gates are grouped by location, at most
+16 or 24 to a first-level BUFx16f, and those buffers at most 4 or 8 to a
+buffer above; the gates are left out of the hanging, which places the
+macro leaves only. All have x3's settings and gate clones of at most 64,
+128 or 32 registers:
+
+=====  ===========================================  ==============  ==============  ========
+Trial  Gate tree                                    SS insertion /  FF insertion /  Register
+                                                    skew (ps)       skew (ps)       mean (ps)
+=====  ===========================================  ==============  ==============  ========
+g1     clones of 64 (384 gates), 16 gates and 8     429.7 / 141.9   319.1 / 113.3   318.8
+       buffers a buffer, a root at the middle
+g2     g1 with clones of 128 (226 gates)            435.1 / 146.8   320.6 / 114.6   320.9
+g3     g1 with clones of 32 (682 gates)             455.0 / 167.6   355.7 / 150.3   315.6
+g4     g3, 24 gates a buffer                        417.1 / 129.6   314.0 / 108.6   315.6
+g5     g4 without the root: the top buffers on      397.6 / 90.1    300.7 / 83.3    335.5
+       the trunk's net (2 levels)
+g6     g5, 4 buffers a buffer above the first       387.8 / 86.7    290.8 / 77.7    327.5
+       level (3 levels)
+g7     g6, the builder's buffers below the macro    400.7 / 98.8    304.3 / 91.2    328.0
+       leaves bypassed
+g8     g5 with those leaves bypassed                407.8 / 100.4   309.1 / 91.8    334.0
+=====  ===========================================  ==============  ==============  ========
+
+With a root at the core's middle (g1 to g4) its long unbuffered wires
+to the east quadrant (73 ps on g4's latest path) make the store gates
+late. Without it (g5, g6) the top buffers start from the trunk's end,
+and g6 is the best tree so far: 387.8 ps and 86.7 ps at SS (R12's tree
+433.9 ps and 78.6 ps), 290.8 ps and 77.7 ps at FF. Its latest sink is a
+table macro whose leaf the hanging put on a gate tree net, and its
+earliest a register-tree register at 301.1 ps; the SS insertion delay
+still misses the limit by 37.8 ps and the skew by 6.7 ps. Bypassing the
+builder's buffers below the macro leaves (g7, g8) moved the leaves and
+made both figures worse. The trials measure the tree on placement
+parasitics before the stage's repair, global route and the clock slew
+repair; gate clones also change the netlist that the sign-off's
+equivalence and scan checks see. No variant was taken into the flow: the
+next steps are to hang the macro leaves on the register tree only, to
+buffer or widen the gate tree's long top wires, and then to build the
+layout from the clock tree stage with it.

@@ -7,7 +7,9 @@
 #   X_SPLIT=1      bypasses the buffer that the builder puts between the
 #                  trunk's end and the register tree's root (clkbuf_regs_*),
 #   X_GATE=cell    bypasses the root buffer that the builder puts right after
-#                  each clock gate, and swaps every gate to that cell,
+#                  each clock gate, and swaps every gate to that cell (with
+#                  X_GATE_ALL=1 it bypasses single buffers below a gate
+#                  until none is left),
 #   X_LEAF=cell    swaps every leaf buffer of the builder (clkbuf_leaf_*) to
 #                  that cell,
 # with X_CLONE_SINKS=n, before the tree is built, clones every clock gate
@@ -19,6 +21,15 @@
 # still more than X_FEED_LATE ps late a feeder buffer (BUFx16f) for each
 # X_FEED_GRID um square, whose input goes to the tree net, at any distance,
 # that suits the pins below it (a feeder taken as X_FEED_DELAY ps),
+# with X_GATE_TREE=n, before the gates and leaves are hung, takes every
+# clock gate off the register tree and builds a tree of BUFx16f for the
+# gates alone, at most n gates to a first-level buffer and at most
+# X_GATE_TREE_UP buffers to a buffer above, grouped by location, with its
+# root at the core's middle on the net that the trunk will drive (with
+# X_GATE_TREE_NOROOT=1 no root: the top buffers go on that net); the gates
+# are then left out of the hanging, which places the macro leaves only,
+# with X_LEAF_CHAIN=1, bypasses the buffers that the builder chains below
+# each macro leaf buffer, so that the leaf drives its macro pins itself,
 # and takes the trunk's buffer spacing from TRUNK_STEP (um), the tree
 # builder's buffers from X_TREE_BUFFERS and further builder options from
 # X_CTS_OPTIONS where these are set (unset, the stage's own). The copy stops
@@ -32,6 +43,9 @@
 # then, with the flow's environment and FLOW_BUILD holding dplace.odb:
 #   STAGE_DIR=... TRUNK_STEP=130 X_SPLIT=1 X_GATE=ICGx4_ASAP7_75t_SL \
 #   X_LEAF=BUFx16f_ASAP7_75t_SL openroad -exit -no_init -no_splash OUTPUT.tcl
+# Trial g6 of run R13's record adds X_GATE_ALL=1 X_CLONE_SINKS=32
+#   X_CTS_OPTIONS="-distance_between_buffers 100" X_GATE_TREE=24
+#   X_GATE_TREE_UP=4 X_GATE_TREE_NOROOT=1.
 
 import pathlib
 import sys
@@ -81,8 +95,53 @@ if {$::env(X_GATE) ne ""} {
     }
     puts "x: [llength $gate_roots] gate root buffers of [llength $gates] gates"
     foreach name $gate_roots { bypass [$block findInst $name] }
+    # With X_GATE_ALL=1, again while a gate drives a single buffer
+    while {[info exists ::env(X_GATE_ALL)] && $::env(X_GATE_ALL) && [llength $gate_roots]} {
+        set gate_roots {}
+        foreach inst $gates {
+            set loads {}
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+                lappend gate_roots [[[lindex $loads 0] getInst] getName]
+            }
+        }
+        puts "x: [llength $gate_roots] more single buffers after gates bypassed"
+        foreach name $gate_roots { bypass [$block findInst $name] }
+    }
     set master [$db findMaster $::env(X_GATE)]
     foreach inst $gates { $inst swapMaster $master }
+}
+# With X_LEAF_CHAIN=1, the single buffers that the builder chains below
+# each macro leaf buffer are bypassed, so that the leaf drives its two
+# macro clock pins itself
+if {[info exists ::env(X_LEAF_CHAIN)] && $::env(X_LEAF_CHAIN)} {
+    set chained 0
+    foreach leaf $leaves {
+        while {1} {
+            set loads {}
+            foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]]} break
+            bypass [[lindex $loads 0] getInst]
+            incr chained
+        }
+        # a buffer driving both macro pins below the leaf
+        set loads {}
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                bypass $inst
+                incr chained
+            }
+        }
+    }
+    puts "x: $chained buffers below the macro leaves bypassed"
 }
 if {$::env(X_LEAF) ne ""} {
     set master [$db findMaster $::env(X_LEAF)]
@@ -234,6 +293,94 @@ if {[info exists ::env(X_FEEDERS)] && $::env(X_FEEDERS)} {
 '''
 
 
+GATE_TREE = r'''
+# --- experiment: a tree of the gates' own ---
+if {[info exists ::env(X_GATE_TREE)] && $::env(X_GATE_TREE) ne ""} {
+    set gate_pins {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gate_pins [$inst findITerm CLK]
+        }
+    }
+    foreach iterm $gate_pins {
+        $iterm disconnect
+    }
+    set level 0
+    set loads $gate_pins
+    set limit $::env(X_GATE_TREE)
+    set made 0
+    while {1} {
+        set groups [split_groups $loads $limit]
+        # With X_GATE_TREE_NOROOT=1 the top buffers hang on the trunk's net
+        # directly
+        if {$level > 0 && [llength $groups] == 1 && [info exists ::env(X_GATE_TREE_NOROOT)] && $::env(X_GATE_TREE_NOROOT)} {
+            foreach iterm $loads {
+                $iterm connect $clk_net
+            }
+            incr level -1
+            break
+        }
+        set next {}
+        foreach group $groups {
+            set sx 0
+            set sy 0
+            foreach iterm $group {
+                lassign [iterm_location $iterm] x y
+                incr sx $x
+                incr sy $y
+            }
+            set count [llength $group]
+            if {[llength $groups] == 1} {
+                set core [$block getCoreArea]
+                set cx [expr {([$core xMin] + [$core xMax]) / 2}]
+                set cy [expr {([$core yMin] + [$core yMax]) / 2}]
+            } else {
+                set cx [expr {$sx / $count}]
+                set cy [expr {$sy / $count}]
+            }
+            set name clk_gate_tree_${level}_[llength $next]
+            set buffer [create_cell BUFx16f_ASAP7_75t_SL $name $cx $cy]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            foreach iterm $group {
+                $iterm connect $net
+            }
+            lappend next [$buffer findITerm A]
+            incr made
+        }
+        if {[llength $next] == 1} {
+            [lindex $next 0] connect $clk_net
+            break
+        }
+        set loads $next
+        set limit $::env(X_GATE_TREE_UP)
+        incr level
+    }
+    estimate_parasitics -placement
+    update_arrivals
+    puts "x: gate tree of $made buffers in [expr {$level + 1}] levels for [llength $gate_pins] gates"
+}
+
+# The registers straight on the tree set the target
+'''
+
+GATE_SKIP = r'''
+if {[info exists ::env(X_GATE_TREE)] && $::env(X_GATE_TREE) ne ""} {
+    set kept {}
+    foreach item $hung {
+        if {[[[lindex $item 0] getInst] getMaster] ne "" && ![string match ICG* [[[[lindex $item 0] getInst] getMaster] getName]]} {
+            lappend kept $item
+        }
+    }
+    puts "x: [expr {[llength $hung] - [llength $kept]}] gates left out of the hanging"
+    set hung $kept
+}
+
+# Each pin goes to the net whose arrival, plus the wire to the pin and the
+'''
+
+
 def replace_once(text, old, new):
     if text.count(old) != 1:
         sys.exit(f"cts_study: flow/cts.tcl no longer holds exactly one {old.strip()!r}")
@@ -259,6 +406,8 @@ set cts_options [expr {[info exists ::env(X_CTS_OPTIONS)] ? $::env(X_CTS_OPTIONS
                         "    -sink_clustering_max_diameter $cluster_diameter {*}$cts_options\n")
     text = replace_once(text, 'puts "cts: [llength $leaves] macro leaf buffers"\n', CLONE)
     text = replace_once(text, "# Tree buffers left without a load by the moves are removed, level by level\n", FEED)
+    text = replace_once(text, "# The registers straight on the tree set the target\n", GATE_TREE)
+    text = replace_once(text, "# Each pin goes to the net whose arrival, plus the wire to the pin and the\n", GATE_SKIP)
     cut = text.find("# Repair\n")
     if cut < 0:
         sys.exit("cts_study: flow/cts.tcl has no repair section")
