@@ -164,21 +164,28 @@ g6     g5, 4 buffers a buffer above the first       387.8 / 86.7    290.8 / 77.7
 g7     g6, the builder's buffers below the macro    400.7 / 98.8    304.3 / 91.2    328.0
        leaves bypassed
 g8     g5 with those leaves bypassed                407.8 / 100.4   309.1 / 91.8    334.0
+g9     g6, the macro leaves hung on register tree   386.4 / 85.3    290.8 / 77.7    329.2
+       nets only
+g10    g9, 16 gates a buffer                        402.1 / 94.6    302.9 / 85.6    335.5
 =====  ===========================================  ==============  ==============  ========
 
 With a root at the core's middle (g1 to g4) its long unbuffered wires
 to the east quadrant (73 ps on g4's latest path) make the store gates
 late. Without it (g5, g6) the top buffers start from the trunk's end,
-and g6 is the best tree so far: 387.8 ps and 86.7 ps at SS (R12's tree
+and g6 is the best tree of g1 to g8: 387.8 ps and 86.7 ps at SS (R12's tree
 433.9 ps and 78.6 ps), 290.8 ps and 77.7 ps at FF. Its latest sink is a
 table macro whose leaf the hanging put on a gate tree net, and its
 earliest a register-tree register at 301.1 ps; the SS insertion delay
 still misses the limit by 37.8 ps and the skew by 6.7 ps. Bypassing the
 builder's buffers below the macro leaves (g7, g8) moved the leaves and
-made both figures worse. The trials measure the tree on placement
+made both figures worse. Hanging the leaves on register tree nets only
+(g9) took 1.4 ps off; its latest sink is then a table bank register
+behind a gate clone, whose path holds 33.8 ps of wire between the gate
+tree's second and first levels and 34.2 ps between its first-level
+buffer and the gate. The trials measure the tree on placement
 parasitics before the stage's repair, global route and the clock slew
 repair; gate clones also change the netlist that the sign-off's
 equivalence and scan checks see. No variant was taken into the flow: the
-next steps are to hang the macro leaves on the register tree only, to
-buffer or widen the gate tree's long top wires, and then to build the
-layout from the clock tree stage with it.
+next steps are to buffer or widen the gate tree's long wires, to place
+its buffers nearer the gates they feed, and then to build the layout from
+the clock tree stage with it.

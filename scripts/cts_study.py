@@ -28,6 +28,7 @@
 # root at the core's middle on the net that the trunk will drive (with
 # X_GATE_TREE_NOROOT=1 no root: the top buffers go on that net); the gates
 # are then left out of the hanging, which places the macro leaves only,
+# (with X_LEAF_REGS_ONLY=1 on register tree nets only),
 # with X_LEAF_CHAIN=1, bypasses the buffers that the builder chains below
 # each macro leaf buffer, so that the leaf drives its macro pins itself,
 # and takes the trunk's buffer spacing from TRUNK_STEP (um), the tree
@@ -45,7 +46,7 @@
 #   X_LEAF=BUFx16f_ASAP7_75t_SL openroad -exit -no_init -no_splash OUTPUT.tcl
 # Trial g6 of run R13's record adds X_GATE_ALL=1 X_CLONE_SINKS=32
 #   X_CTS_OPTIONS="-distance_between_buffers 100" X_GATE_TREE=24
-#   X_GATE_TREE_UP=4 X_GATE_TREE_NOROOT=1.
+#   X_GATE_TREE_UP=4 X_GATE_TREE_NOROOT=1, and trial g9 X_LEAF_REGS_ONLY=1.
 
 import pathlib
 import sys
@@ -375,6 +376,19 @@ if {[info exists ::env(X_GATE_TREE)] && $::env(X_GATE_TREE) ne ""} {
     }
     puts "x: [expr {[llength $hung] - [llength $kept]}] gates left out of the hanging"
     set hung $kept
+    # With X_LEAF_REGS_ONLY=1 the leaves go on register tree nets only
+    if {[info exists ::env(X_LEAF_REGS_ONLY)] && $::env(X_LEAF_REGS_ONLY)} {
+        rename tree_nets tree_nets_all
+        proc tree_nets {root} {
+            set found {}
+            foreach candidate [tree_nets_all $root] {
+                if {![string match clk_gate_tree_* [[lindex $candidate 0] getName]]} {
+                    lappend found $candidate
+                }
+            }
+            return $found
+        }
+    }
 }
 
 # Each pin goes to the net whose arrival, plus the wire to the pin and the

@@ -210,18 +210,19 @@ Open (listed in signoff/pending where `signoff` judges them):
   runs/r12_rebuild.rst). Swapping the 154 clock gates to ICGx2 in SLVT on
   the ECO layout takes only 14.4 ps off the latest sink, and the tree's
   buffers are SLVT already (scripts/clock_whatif.tcl), so fewer levels or
-  shorter wires are needed. Sixteen variants of the clock tree stage on
+  shorter wires are needed. Eighteen variants of the clock tree stage on
   R12's placement (runs/r13_eco_release.rst, scripts/cts_study.py), on
   placement parasitics: with buffers 100 um apart and the builder's
   splitter and gate root buffers bypassed the register tree reaches a
   mean of 331.8 ps after the trunk, but hanging the gates on it leaves
   the store registers late; a buffered tree of the gates' own from the
   trunk's end, with each gate cloned for at most 32 registers, gave the
-  best figures, 387.8 / 86.7 ps at SS and 290.8 / 77.7 ps at FF (R12's
-  own tree on the same parasitics: 433.9 / 78.6 ps), still 37.8 ps over
-  the insertion limit at SS. The next steps are to hang the macro leaves
-  on the register tree only and to shorten the gate tree's long top
-  wires; taking it into the flow changes the clock tree stage and every
+  best figures, 386.4 / 85.3 ps at SS and 290.8 / 77.7 ps at FF with the
+  macro leaves hung on register tree nets only (R12's own tree on the
+  same parasitics: 433.9 / 78.6 ps), still 36.4 ps over the insertion
+  limit at SS. The next step is to shorten the gate tree's long wires
+  (about 34 ps each between its levels and to the gates on the latest
+  path); taking it into the flow changes the clock tree stage and every
   stage after it.
 - Setup at global route (-29.2 ps in R10) was bound by the walker's shadow
   address adder, a ripple chain of eleven full adders from the stock adder
