@@ -129,7 +129,11 @@ The findings are listed below.
        (runs/r10_reset_margins.rst, runs/r11_clock_hang.rst). R12's ECO
        layout reads 436.3 ps and 93.5 ps at SS and 315.4 ps and 78.4 ps
        at FF in both modes, and sign-off reads 73.9 ps of clock slew at
-       TT on 18 pins (runs/r12_rebuild.rst).
+       TT on 18 pins (runs/r12_rebuild.rst); R13's ECO layout, routed
+       with no violation, reads the same (runs/r13_eco_release.rst), and
+       a study of the tree on R12's placement found a tree of the gates'
+       own nearer the limits (386.4 ps and 85.3 ps at SS on placement
+       parasitics), not yet in the flow.
    * - DR-10
      - A replay after a correctable error leaves at edge 9 or later, and the
        reads behind it are replayed too.

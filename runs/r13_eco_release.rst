@@ -189,3 +189,65 @@ equivalence and scan checks see. No variant was taken into the flow: the
 next steps are to buffer or widen the gate tree's long wires, to place
 its buffers nearer the gates they feed, and then to build the layout from
 the clock tree stage with it.
+
+Sign-off
+========
+
+The same invocation then ran ``signoff run signoff/remapper.toml`` whole on
+the ECO layout (``layout=eco``), modes func and shift at SS, TT and FF,
+from 17:53 to 19:25 UTC, with commit cfc8787's pending list (which still
+held R12's rows of the slack and clock misses). Its verdict was SIGNOFF
+OPEN, not signed off: 27 checks passed and slack and clocks were open
+under their pending rows (not applicable: frozen, antenna, rebuilt,
+levels, faults).
+
+===========  =======  ==================================================
+Check        Result   Figures
+===========  =======  ==================================================
+lock, size,  pass     bench 16 of 16, gatesim 24 of 24, mutants and
+design,               coverage as in ``make test``
+bench,
+coverage,
+mutants,
+gatesim
+equiv, rtl   pass     25,713 registers' next states, 25,695 clocks and
+                      resets and 614 outputs proved equal to the RTL;
+                      1,436 of 1,500 macro inputs proved, the other 64
+                      on 64 random runs of 20,000 cycles
+structure,   pass
+crossings,
+placement,
+macros,
+grid,
+exceptions,
+constrained,
+sdc,
+corners,
+parasitics,
+goals
+electrical   pass     13 of 13: every slew, capacitance and fan-out item
+routing      pass     6 of 6; 1,577,654 um of wire, 1,652,484 vias; nets
+                      with a non-default rule held to the LEF's spacing
+drc          pass     no marker in the 131 of the die's 651 windows drawn
+lvs          pass     metal and vias traced to the cells' pins
+power        pass     130.8 mW on the workload (TT, func), clock 6.7 mW
+ir           pass     1.85% on VDD, 1.93% on VSS (13.5 mV), at a macro
+                      leaf's tree buffer at the north edge
+slack        open     setup -37.2 ps at SS in func (``u_walker/
+                      ack_entry[0][11]`` to ``u_decide/settle_valid``), 4
+                      of 53,116 endpoints, -43.6 ps in all; hold met in
+                      both modes at every corner (+3.9 ps at FF)
+clocks       open     clock slew 73.9 ps at TT (limit 60 ps) on
+                      ``u_egress/stage2_data[162]``, 18 of 25,789 pins
+                      over, in both modes; port skew met, at most 42.2 ps
+                      at SS (limit 55.6 ps)
+record       pass     18 of 18 against runs/signoff.csv
+===========  =======  ==================================================
+
+The worst setup and hold slack and the clock figures are R12's to the
+tenth of a picosecond; with the new routing 4 endpoints miss setup
+instead of R12's 2 (-43.6 ps in all against -38.7 ps). The ECO layout's
+routing now has no violation of the detailed router's own (R12's layout
+held 2,397, which the sign-off's routing and DRC checks had not reported
+either). The pending rows were brought to R13's figures after
+the run.

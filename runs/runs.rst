@@ -23,7 +23,8 @@ when the row was written. R12 rebuilds R11 from an empty build folder; its
 slack, hold and DRC count are its ECO stage's (extracted; the detailed
 router's count), and its area is from global routing. R13 reuses R12's
 stages to the finish stage and runs the ECO stage again, in sessions of
-its own; its figures are its ECO stage's, and its area R12's. Area is the standard-cell area with
+its own; its slack and hold are from its sign-off run (extracted), its
+DRC count is the ECO stage's detailed router's, and its area R12's. Area is the standard-cell area with
 tap cells; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -41,5 +42,5 @@ R9   r08_repairs                 detailed route   +3.2        0.0          -18.1
 R10  r09_rebuild                 GDS, sign-off    -66.2       -1.08        -14.4     0         0      21,127
 R11  r10_reset_margins           extraction       -74.6       -0.49        -4.4      0         0      21,021
 R12  r12_rebuild                 ECO, sign-off    -37.3       -0.04        +3.9      0         2,397  20,982
-R13  r13_eco_release             ECO, own checks  -37.2       -0.05        +3.9      0         0      20,982
+R13  r13_eco_release             ECO, sign-off    -37.2       -0.04        +3.9      0         0      20,982
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========

@@ -12,7 +12,8 @@ for the free lists), a 900 MHz main clock and a 100 MHz APB clock.
 
 ![Layout by unit](runs/layout_routed.png)
 
-The picture shows the routed design (run R12, after its ECO stage): the
+The picture shows the routed design (run R13 after its ECO stage, drawn
+from its database; cell for cell the picture of R12): the
 table and free-list macros in two rows (grey), the egress and write-data
 store (blue) at the east end, the table banks (orange) along both rows,
 the walker (green), region table (brown) and parking queue (pink).
@@ -80,7 +81,7 @@ slew misses, which nothing failed under and which was removed, and R10's
 recorded setup slack, renewed with `signoff run --only slack --record` on
 the same layout). By those results a run on this layout with the current
 pending list and record would leave slack and clocks open (SIGNOFF OPEN,
-not signed off); that run has not been made.
+not signed off); run R13 below made such a run.
 
 Run R13 is `make signoff NUM_CORES=12` from a clean checkout of commit
 cfc8787 sharing R12's build folder (runs/r13_eco_release.rst). It reused
@@ -91,12 +92,18 @@ scan-enable pin, and the second, in a session of its own, routed to no
 violation in 7 passes (1 h 26 min). Timing on its extraction is R12's
 (setup -37.2 ps at SS, hold +3.9 ps at FF), and the project's own checks
 gave R12's results (the clock check fails at SS, the others pass). Its
-whole sign-off run on that layout was still running when this was
-written.
+whole sign-off run on that layout, in modes `func` and `shift` at SS, TT
+and FF, ended SIGNOFF OPEN (not signed off): 27 checks passed, among them
+rtl, routing, drc, lvs, electrical, power, ir and record, and slack
+(setup -37.2 ps at SS on 4 endpoints) and clocks (clock slew 73.9 ps at
+TT on 18 pins) were open under their rows in signoff/pending, which were
+then brought to R13's figures.
 
 The function figures come from the checks of `make test` (lock, design,
 bench, coverage, mutants) on commit c2c772b and from the R12 sign-off run.
-The layout and sign-off figures come from the runs named in the table: R12
+The layout and sign-off figures come from the runs named in the table: R13
+(a clean checkout of commit cfc8787 with R12's stages to the finish stage,
+its own ECO stage, own checks and sign-off), R12
 (every stage from commit d0a0fe7's inputs with 12 threads, ECO stage, own
 checks and sign-off from a checkout of 2204089) and, where named, R8 to
 R11 (R10: RTL and synthesis of 41dd646, later stages of f8c39fc, finish
@@ -109,32 +116,32 @@ Targets against measured results are listed below.
 |---|---|---|---|
 | acceptance, spread traffic | 100% | 100.00% | bench `test=workload`, `make test` |
 | read latency, no bank conflict | at most 8 cycles | 7 | bench `test=workload` |
-| testbench runs | all pass | 12 of 12 (16 items) | `make test`; R12 sign-off `bench` |
+| testbench runs | all pass | 12 of 12 (16 items) | `make test`; R12 and R13 sign-off `bench` |
 | line and branch coverage | 90% | 99.1% / 97.2% | `make test` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make test` |
-| RTL against the routed netlist | every register equal | R12 ECO netlist: 25,713 registers and 614 outputs proved equal (64 of 79,217 points on 20,000 random cycles) | run R12, sign-off `rtl` |
+| RTL against the routed netlist | every register equal | R13 ECO netlist (as R12's): 25,713 registers and 614 outputs proved equal (64 of 79,217 points on 20,000 random cycles) | runs R12, R13, sign-off `rtl` |
 | main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -12.4 ps (R10); -5.9 ps (R11, R12) | runs R10, R11, R12 |
 | setup at SS, func, global route | met | -29.2 ps (R10, 20 ps repair margin, 36 endpoints left); -0.4 ps (R11, 40 ps margin, 1 endpoint) | runs R10, R11 |
 | hold, global route | met | -17.5 ps (R10), +4.2 ps after the routing stage's hold repair; R11: -19.5 ps, +10.0 ps after it | runs R10, R11 |
-| setup at SS, func, routed (sign-off) | met | R12 after ECO: -37.3 ps (2 of 53,116 endpoints, TNS -38.7 ps); R10: -66.2 ps (68 endpoints) | run R12, sign-off `slack`; run R10 |
-| hold, routed (sign-off) | met | R12 after ECO: met in both modes at every corner (+3.9 ps FF); R10: -14.4 ps FF (540 endpoints) | run R12, sign-off `slack`; run R10 |
-| shift mode, routed | met | setup +1,507.5 ps, hold met (R12 after ECO) | run R12 |
-| slew and capacitance | Liberty limits | R12 after ECO: met; R10: 20 pins over the slew limit at SS, worst 0.64 ns (scan_mode's net), 1 output 0.7 fF over its capacitance limit | run R12, sign-off `electrical`; run R10 |
-| clock slew at TT | 60 ps | 73.9 ps, 18 pins over (R12 after ECO); R10: 77.2 ps, 113 pins | run R12, sign-off `clocks` |
-| port skew | 55.6 ps | 42.3 ps at SS, 0 of 1,434 port registers over (R12); R10: 60.7 ps on 1 | run R12, sign-off `clocks` |
-| clock insertion / skew at SS | 350 / 80 ps | R12 after ECO, func and shift: 436.3 / 93.5 ps, FF 315.4 / 78.4 ps (met at FF, missed at SS); R10: 504.8 / 173.3 ps | runs R12, R10, `scripts/clock_tree_check.tcl` |
-| SLVT share | at most 32% of cells | 3.1% after the clock tree, 4.1% after global and detailed routing and the ECO stage | run R12, `flow/slvt_share.tcl` |
-| starting utilization | 53% | 52.1% at the floorplan, 57.0% placed, 59.2% after the clock tree, 59.5% after the ECO stage | run R12, `scripts/utilization_check.tcl` |
-| no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | run R12, `scripts/check_no_256x128.tcl` |
-| scan chains | every chain shifts | 8 of 8 on the ECO netlist (R10, R11: on their final netlists) | runs R12, R10, R11, `scripts/scan_shift_sim.sh` |
-| control outputs known after reset | no X | none on the ECO netlist (R11: none; R10: STATUS bits 1:0 unknown, four-state pessimism, before the RTL reset them) | runs R12, R11, R10, `scripts/four_state_sim.sh` |
+| setup at SS, func, routed (sign-off) | met | R13 after ECO: -37.2 ps (4 of 53,116 endpoints, TNS -43.6 ps); R12: -37.3 ps (2 endpoints, TNS -38.7 ps); R10: -66.2 ps (68 endpoints) | runs R13, R12, sign-off `slack`; run R10 |
+| hold, routed (sign-off) | met | R13 and R12 after ECO: met in both modes at every corner (+3.9 ps FF); R10: -14.4 ps FF (540 endpoints) | runs R13, R12, sign-off `slack`; run R10 |
+| shift mode, routed | met | setup +1,507.5 ps, hold met (R12 and R13 after ECO) | runs R12, R13 |
+| slew and capacitance | Liberty limits | R13 and R12 after ECO: met; R10: 20 pins over the slew limit at SS, worst 0.64 ns (scan_mode's net), 1 output 0.7 fF over its capacitance limit | runs R13, R12, sign-off `electrical`; run R10 |
+| clock slew at TT | 60 ps | 73.9 ps, 18 pins over (R13 and R12 after ECO); R10: 77.2 ps, 113 pins | runs R13, R12, sign-off `clocks` |
+| port skew | 55.6 ps | 42.2 ps at SS, 0 of 1,434 port registers over (R13; R12 the same); R10: 60.7 ps on 1 | runs R13, R12, sign-off `clocks` |
+| clock insertion / skew at SS | 350 / 80 ps | R13 and R12 after ECO, func and shift: 436.3 / 93.5 ps, FF 315.4 / 78.4 ps (met at FF, missed at SS); R10: 504.8 / 173.3 ps; study on R12's placement, placement parasitics: 386.4 / 85.3 ps | runs R13, R12, R10, `scripts/clock_tree_check.tcl` |
+| SLVT share | at most 32% of cells | 3.1% after the clock tree, 4.1% after global and detailed routing and the ECO stage | runs R12, R13, `flow/slvt_share.tcl` |
+| starting utilization | 53% | 52.1% at the floorplan, 57.0% placed, 59.2% after the clock tree, 59.5% after the ECO stage | runs R12, R13, `scripts/utilization_check.tcl` |
+| no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | runs R12, R13, `scripts/check_no_256x128.tcl` |
+| scan chains | every chain shifts | 8 of 8 on the ECO netlist (R10, R11: on their final netlists) | runs R13, R12, R10, R11, `scripts/scan_shift_sim.sh` |
+| control outputs known after reset | no X | none on the ECO netlist (R11: none; R10: STATUS bits 1:0 unknown, four-state pessimism, before the RTL reset them) | runs R13, R12, R11, R10, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 112,969 after synthesis, 131,989 after the ECO stage (without tap and fill cells) | runs R11, R12 |
 | global routing overflow | none | none | run R12 |
 | detailed routing violations | none | routing stage: none after 8 passes (4 h 6 min, 12 threads, R12); ECO stage: none after 7 passes of its second attempt (R13; R12: 2,397) | runs R12, R13 |
-| routing (sign-off) | no open or short | none on the ECO layout | run R12, sign-off `routing` |
-| DRC (sign-off deck) | none | none (131 of the die's 651 windows) | run R12, sign-off `drc` |
-| power on the workload | reported | 130.8 mW (TT, func), 111.6 mW of it in the macros | run R12, sign-off `power` |
-| static IR drop | 2% per rail | 1.85% VDD, 1.93% VSS (13.5 mV), fed over the M9 pin straps of each rail | run R12, sign-off `ir` |
+| routing (sign-off) | no open or short | none on the ECO layout | runs R13, R12, sign-off `routing` |
+| DRC (sign-off deck) | none | none (131 of the die's 651 windows) | runs R13, R12, sign-off `drc` |
+| power on the workload | reported | 130.8 mW (TT, func; R13 and R12), 111.6 mW of it in the macros (R12) | runs R13, R12, sign-off `power` |
+| static IR drop | 2% per rail | 1.85% VDD, 1.93% VSS (13.5 mV), fed over the M9 pin straps of each rail | runs R13, R12, sign-off `ir` |
 
 ## Closed and open
 
@@ -156,7 +163,7 @@ Closed:
   global routing with no overflow, detailed routing with no violation, fill,
   extraction, GDS and the hand-off views (runs R8 and R10), and whole
   sign-off runs in both modes with every miss in signoff/pending, the
-  latest R12's on its ECO layout; runs/signoff.csv holds R10's recorded
+  latest R13's on its ECO layout, routed with no violation; runs/signoff.csv holds R10's recorded
   figures, which R12's lie within 2% of, with setup and hold renewed from
   R12's ECO layout (`signoff run --only slack --record`).
 - The ECO stage (`make eco`, the layout that `make signoff` takes by
@@ -174,23 +181,23 @@ Closed:
   tracing the GDS to the cells' pins, routing, grid, macros, crossings,
   gate-level simulation, power (130.8 mW on the workload), static IR
   drop (below 2% on both rails) and every slew and capacitance limit
-  (`electrical`) pass on R12's ECO layout.
+  (`electrical`) pass on R12's and R13's ECO layouts.
 - The project's own checks, each seen to fail on a bad input
-  (runs/checks.rst), run by `make signoff`: on run R12's ECO layout the
+  (runs/checks.rst), run by `make signoff`: on runs R12's and R13's ECO layouts the
   scan shift simulation, the four-state simulation, utilization, SLVT share
   and the 256x128 check pass; the clock check fails (below).
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Setup after routing (sign-off `slack`): on R12's ECO layout -37.3 ps
-  at SS in func on 2 of 53,116 endpoints, from the walker's acknowledge
-  entry into the decide stage, whose last gate drives 34.7 fF of routed
+- Setup after routing (sign-off `slack`): on R13's ECO layout -37.2 ps
+  at SS in func on 4 of 53,116 endpoints (R12: -37.3 ps on 2), from the
+  walker's acknowledge entry into the decide stage, whose last gate drives 34.7 fF of routed
   wire to 206.7 ps of slew, with the capture clock 67.6 ps early; hold
   meets in both modes at every corner, and every slew and capacitance
   limit is met (sign-off `electrical`; R10: -66.2 ps of setup on 68
   endpoints, -14.4 ps of hold at FF, 20 pins over the slew limit).
 - Clock slew of 73.9 ps at TT on an egress register's clock pin (limit
-  60 ps, 18 of 25,789 pins over, sign-off `clocks`, R12 after its ECO
-  stage; R10: 77.2 ps on 113 pins). Port skew now meets its limit (42.3 ps
+  60 ps, 18 of 25,789 pins over, sign-off `clocks`, R13 and R12 after
+  their ECO stages; R10: 77.2 ps on 113 pins). Port skew now meets its limit (42.3 ps
   against 55.6 ps).
 - The clock tree misses its insertion delay (350 ps) and skew (80 ps)
   targets: 504.8 ps and 173.3 ps at SS on R10's routed database (R8: 464.7
@@ -241,7 +248,10 @@ Open (listed in signoff/pending where `signoff` judges them):
   finish) and was stopped in the ECO stage; the second (commit 2204089,
   the same stage inputs) reused those stages and ran the ECO stage (3 h 15
   min), GDS, views, the own checks and the sign-off run. Its own failures
-  (the clock check) make the target fail.
+  (the clock check) make the target fail. Run R13 (a third invocation,
+  from a clean checkout of commit cfc8787) reused the stages to the finish
+  stage and ran the new ECO stage (2 h 18 min), GDS, views, the own checks
+  and the sign-off run in 4 h 7 min.
 - A double-bit error in a LIVE entry of a region whose ID the error hit can
   leave that region's live count above zero, so the region would not return
   to IDLE (Remapper interface specification, section 8.4).
