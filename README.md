@@ -100,7 +100,8 @@ TT on 18 pins) were open under their rows in signoff/pending, which were
 then brought to R13's figures.
 
 The function figures come from the checks of `make test` (lock, design,
-bench, coverage, mutants) on commit c2c772b and from the R12 sign-off run.
+bench, coverage, mutants) on commit c2c772b and from the R12 and R13
+sign-off runs.
 The layout and sign-off figures come from the runs named in the table: R13
 (a clean checkout of commit cfc8787 with R12's stages to the finish stage,
 its own ECO stage, own checks and sign-off), R12
