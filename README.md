@@ -279,8 +279,9 @@ abstract LEF, Liberty of both corners, netlist, SPEF, SDC of both modes;
 share after every stage, no 256x128 in the netlists and the GDS, the scan
 shift simulation through every chain and the four-state simulation) and the
 whole `signoff run`. A failing check does not stop the others, and the target
-fails at the end. `LAYOUT=final` takes the GDS, the views and the checks
-from the routed database before the ECO stage instead. `make model` runs
+fails at the end. `LAYOUT=eco2` takes the GDS, the views and the checks
+from a second ECO round on the ECO stage's extracted layout (`make eco2`,
+below), and `LAYOUT=final` from the routed database before the ECO stage. `make model` runs
 the Murphi models (outside CI).
 
 Build results go to build/, which may be a link to a cache folder; each flow
