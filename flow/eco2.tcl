@@ -6,17 +6,18 @@
 # estimated parasitics, using wire load models' (EST-0027), could not
 # rebuffer (RSZ-0075, makeBufferedNet failed on the walker's acknowledge
 # entry and on decide stage gates), and left the decide stage's last gate
-# into settle_valid driving 148 um of wire unbuffered. Its repair read
-# -7.6 ps, and the routed and extracted result -37.2 ps on that path. The
-# placement estimate cannot be read under the extracted parasitics (the
-# repair then stops with EST-0104, inconsistent parasitics state), so this
-# round buffers such wires itself: on each path that misses setup, a net
-# whose driver lies more than long_wire from the path's load gets evenly
-# spaced buffers on the straight line between them, one for each long_wire
-# of distance, serving that load alone.
+# into settle_valid driving 148 um of wire unbuffered. The placement
+# estimate cannot be read under the extracted parasitics: the repair then
+# stops with EST-0104 (inconsistent parasitics state). Run R14 buffered
+# such wires on the straight line between driver and load, a BUFx6f for
+# each 60 um, on every path that missed setup; on its extracted layout
+# the decide path read -169.8 ps instead of -37.2 ps, since each buffer
+# with its input wire took 46 to 65 ps, more than the wire it cut. This
+# round therefore repeats the first round's repair only.
 #
-# The round also splits the clock nets that eco2_clock.tcl found over the
-# clock slew limit at TT, as the global route stage does (clock_slew.tcl):
+# Before the repair, the round splits the clock nets that eco2_clock.tcl
+# found over the clock slew limit at TT, as the global route stage does
+# (clock_slew.tcl), which took R14's 18 clock pins over 60 ps to none:
 # a net driven by a buffer is split in two, with a second buffer of the
 # driver's size fed from the driver's input, so that both halves stay at
 # the same level of the tree (on run R13's ECO layout the worst APB clock
@@ -38,9 +39,7 @@ set_propagated_clock [all_clocks]
 set block       [ord::get_db_block]
 set hold_margin 5.0
 
-set setup_margin 5.0
-set long_wire    60.0
-set master       [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set setup_margin 0.0
 
 set handle [open $stage_dir/eco2_clock.nets]
 set clock_nets [split [string trim [read $handle]] \n]
@@ -103,57 +102,6 @@ foreach name $clock_nets {
     }
 }
 puts "eco2: $split clock nets split, $resized clock drivers resized"
-
-# Long wires on the paths that miss setup, found before any repair
-set buffered 0
-set dbu [$block getDbUnitsPerMicron]
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    set pins [[$path path] pins]
-    foreach pin $pins {
-        if {[catch {sta::sta_to_db_pin $pin} load] || $load in {"" NULL} || ![$load isInputSignal]} {
-            continue
-        }
-        set net [$load getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-            continue
-        }
-        # The net's driver, a cell's output on the same path
-        set driver ""
-        foreach other $pins {
-            if {![catch {sta::sta_to_db_pin $other} iterm] && $iterm ni {"" NULL}
-                && [$iterm isOutputSignal] && [$iterm getNet] eq $net} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] x0 y0
-        lassign [[$load getInst] getLocation] x1 y1
-        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-        set count [expr {int($distance / $long_wire)}]
-        if {$count < 1} {
-            continue
-        }
-        # Buffers from the driver's end, each taking the load on a net of its
-        # own: the load's pin moves to each new buffer's output in turn
-        for {set k 1} {$k <= $count} {incr k} {
-            set x [expr {$x0 + ($x1 - $x0) * $k / ($count + 1.0)}]
-            set y [expr {$y0 + ($y1 - $y0) * $k / ($count + 1.0)}]
-            incr buffered
-            set buffer [odb::dbInst_create $block $master eco2_wire_$buffered]
-            clock_slew::place $buffer [list [expr {round($x)}] [expr {round($y)}]]
-            set branch [odb::dbNet_create $block eco2_wire_net_$buffered]
-            [$buffer findITerm A] connect [$load getNet]
-            $load disconnect
-            $load connect $branch
-            [$buffer findITerm Y] connect $branch
-        }
-        puts [format "eco2: %s/%s, %.1f um from its driver %s, %d buffers" [[$load getInst] getName] \
-                  [[$load getMTerm] getName] $distance [[$driver getInst] getName] $count]
-    }
-}
-puts "eco2: $buffered buffers on long wires"
 
 # scan_mode is freed for the design repair, as in eco.tcl
 unset_case_analysis [get_ports scan_mode]

@@ -24,7 +24,10 @@ slack, hold and DRC count are its ECO stage's (extracted; the detailed
 router's count), and its area is from global routing. R13 reuses R12's
 stages to the finish stage and runs the ECO stage again, in sessions of
 its own; its slack and hold are from its sign-off run (extracted), its
-DRC count is the ECO stage's detailed router's, and its area R12's. Area is the standard-cell area with
+DRC count is the ECO stage's detailed router's, and its area R12's. R14
+runs a second ECO round on R13's ECO layout; its figures are that
+round's (extracted), and its area is counted on its database (R13's ECO
+database counts 21,028 um2 the same way). Area is the standard-cell area with
 tap cells; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -43,4 +46,5 @@ R10  r09_rebuild                 GDS, sign-off    -66.2       -1.08        -14.4
 R11  r10_reset_margins           extraction       -74.6       -0.49        -4.4      0         0      21,021
 R12  r12_rebuild                 ECO, sign-off    -37.3       -0.04        +3.9      0         2,397  20,982
 R13  r13_eco_release             ECO, sign-off    -37.2       -0.04        +3.9      0         0      20,982
+R14  r14_eco2                    ECO round 2      -169.8      -1.66        +2.6      n/a       0      21,036
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
