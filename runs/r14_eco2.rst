@@ -52,8 +52,9 @@ alone cannot take the 37.2 ps back without a hold repair on its input.
 R14: split clock nets and buffered long wires
 =============================================
 
-Run R14 is ``make eco2 NUM_CORES=12`` in the checkout of commit 04fb0c7
-(that commit's ``flow/eco2.tcl``), on R13's build folder, from 21:17 to
+Run R14 is ``make eco2 NUM_CORES=12`` with the stage scripts of commit
+04fb0c7, committed after the run had started (the stage's key, a hash
+of its inputs, is that commit's), on R13's build folder, from 21:17 to
 23:38 UTC on 2026-12-27 (8,438 s). ``flow/eco2_clock.tcl`` listed the six
 clock nets; ``flow/eco2.tcl`` split all six (``clock_slew::split_leaf``,
 the APB net too, since its driver could not grow), then buffered every
@@ -112,5 +113,16 @@ R15: split clock nets and the first round's repair
 The wire buffering is therefore left out of ``flow/eco2.tcl``: the round
 splits the clock nets over the limit at TT and then repeats the first
 round's repair (its setup margin, 0 ps, too). Run R15 is ``make eco2
-NUM_CORES=12`` with that script, started at 23:54 UTC on R13's build
-folder.
+NUM_CORES=12`` with the stage scripts of commit 385f9df, again
+committed after the start (the same check of the stage's key), started
+at 23:54 UTC on R13's build folder. Its repair
+session split the same six clock nets, inserted 2 buffers for slew and
+capacitance, resized 17 cells (9 up, 8 to SLVT), swapped the pins of 10,
+cloned 1 and inserted 58 hold buffers (76 endpoints at up to -15.2 ps
+again, for the same reason): 89 cells added, resized or moved and the
+wires of 164 nets destroyed. Its repair reported setup met, as the first
+round's had reported -7.6 ps, on a view in which the changed nets carry
+no wire. Detailed routing started at 00:02 UTC in one session, and its
+first pass left 1,482 violations. The run had not ended when this record
+was written; its extracted timing, and a sign-off run on its layout, are
+still to come.
