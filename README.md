@@ -209,7 +209,11 @@ Open (listed in signoff/pending where `signoff` judges them):
   ECO stage's repair has no parasitics for the nets it adds (EST-0027)
   and cannot rebuffer (RSZ-0075), and reading the placement estimate
   under the extracted parasitics stops it (EST-0104); buffering the long
-  wires by script in R14 made the path 132.6 ps worse (runs/r14_eco2.rst); hold
+  wires by script in R14 made the path 132.6 ps worse (runs/r14_eco2.rst).
+  The paths from `settle_valid` have 438 ps of setup slack and the path
+  into it 21.5 ps of hold slack at FF, so placing the register nearer its
+  driver, or a later capture clock with a hold repair of its input, are
+  the candidates not yet tried; hold
   meets in both modes at every corner, and every slew and capacitance
   limit is met (sign-off `electrical`; R10: -66.2 ps of setup on 68
   endpoints, -14.4 ps of hold at FF, 20 pins over the slew limit).
