@@ -122,7 +122,8 @@ cloned 1 and inserted 58 hold buffers (76 endpoints at up to -15.2 ps
 again, for the same reason): 89 cells added, resized or moved and the
 wires of 164 nets destroyed. Its repair reported setup met, as the first
 round's had reported -7.6 ps, on a view in which the changed nets carry
-no wire. Detailed routing started at 00:02 UTC in one session, and its
-first pass left 1,482 violations. The run had not ended when this record
-was written; its extracted timing, and a sign-off run on its layout, are
-still to come.
+no wire. Detailed routing started at 00:02 UTC in one session, with no
+DRT-1231 stop; its passes 0 to 5 left 1,482, 622, 600, 45, 15 and 15
+violations, and the seventh pass was running at 02:12 UTC, when this
+record was last written. Its extracted timing, and a sign-off run on its
+layout, are still to come.
