@@ -526,9 +526,10 @@ clears it.
 
 MAIN_BUSY is high while ``rst_n`` is asserted and until the main domain has
 initialized its table and free lists. ALL_IDLE is high when every region is
-IDLE. RESET_LOST is set when the main domain enters reset while a region was
-in DRAIN, PTR or COMMITTED, as last reported to the APB domain, and stays set
-until cleared or until ``prst_n``. MAIN_BUSY and ALL_IDLE reach the APB domain
+IDLE. RESET_LOST is set in every ``pclk`` cycle in which MAIN_BUSY reads 1 and
+the last state reported before the reset had a region in DRAIN, PTR or
+COMMITTED, so a clear takes effect only once MAIN_BUSY reads 0. It then stays
+set until cleared or until ``prst_n``. MAIN_BUSY and ALL_IDLE reach the APB domain
 through two-stage synchronizers and lag the main domain by up to 3 ``pclk``
 cycles.
 
