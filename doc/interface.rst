@@ -360,13 +360,15 @@ Condition                                                Outcome
 not open                                                 discard line,
                                                          DISCARD_COUNT + 1
 an uncorrectable way in the set                          r FAILED (ECC),
-                                                         discard line
+                                                         discard line,
+                                                         DISCARD_COUNT + 1
 an earlier write of r to the same set is parked          parked
 LIVE entry of r                                          same shadow line
 entry of another region, waitable                        parked
 entry of another region, not waitable                    r FAILED
                                                          (conflict),
-                                                         discard line
+                                                         discard line,
+                                                         DISCARD_COUNT + 1
 no entry, an INVALID way                                 new pointer, way
                                                          0 first, entry
                                                          LIVE, live count
@@ -374,7 +376,8 @@ no entry, an INVALID way                                 new pointer, way
 no entry, no INVALID way, a waitable way                 parked
 no entry, no INVALID way, none waitable                  r FAILED
                                                          (overflow),
-                                                         discard line
+                                                         discard line,
+                                                         DISCARD_COUNT + 1
 =======================================================  ================
 
 A parked write keeps its place and its write data. It is looked up again,
