@@ -311,8 +311,9 @@ sets the entry INVALID, returns its pointer to the free list and decrements
 the region's live count. Its table update is formed in a cycle in which stage
 A forms no update of the entry's bank, and every request whose route is
 decided in or after that cycle sees it. Acknowledges wait for that cycle in a
-two-entry queue, with ``media_ack_ready`` low while the queue is full, and
-after 16 cycles of waiting the head gets a one-cycle gap at the ingress. At most 64 copies are outstanding.
+two-entry queue, with ``media_ack_ready`` low while the queue is full. Every
+acknowledge taken occupies an entry. One that completes no outstanding copy
+is acted on at once and frees its entry in the next cycle. After 16 cycles of waiting the head gets a one-cycle gap at the ingress. At most 64 copies are outstanding.
 
 8. Request outcomes
 ===================
