@@ -396,9 +396,8 @@ slot is reserved at acceptance for every request and returned when the
 request leaves stage A without parking.
 
 A write that fails its region changes the region's state at the next edge, so
-a write of the same region decided in the same cycle is still open. Such a
-write can allocate an entry, which the walker then frees with the region's
-other entries.
+the next write of the region, decided in the following cycle, is no longer
+open.
 
 8.4 Errors in the table
 -----------------------
