@@ -107,8 +107,9 @@ The block decodes ``apb_paddr[11:0]`` and so occupies one 4 KB window. The
 chip's APB decoder drives ``apb_psel`` for that window, whose base must be
 aligned to 4 KB and is assigned by chip integration. The register offsets are
 those of the Remapper interface specification, section 10. An access to a
-main-domain register takes about 6 ``pclk`` cycles, and an access during a
-main-domain reset or initialization ends with ``apb_pslverr``.
+main-domain register ends within the wait bound of the Remapper interface
+specification, section 10.1, and an access during a main-domain reset or
+initialization ends with ``apb_pslverr``.
 
 7. Floorplan and abutment
 =========================

@@ -491,7 +491,8 @@ parking queue lacks room, and for the one-cycle gaps of 9.1.
 The registers are listed below. Registers marked APB are held in the APB
 domain and answer in the access phase. The others are held in the main
 domain; their access waits, with ``apb_pready`` low, for a handshake with the
-main domain, which takes about 6 ``pclk`` cycles. While the main domain is in
+main domain. At the rated clocks the handshake adds at most 4 wait cycles, so
+an access takes at most 6 ``pclk`` cycles with its setup cycle. While the main domain is in
 reset or initializing, an access to a main-domain register ends at once with
 ``apb_pslverr``. An access to an address that is not listed ends with
 ``apb_pslverr`` and has no effect.
