@@ -525,6 +525,9 @@ The counters (type WC) are 16 bits wide and saturate at FFFF. A read returns
 the count in bits [15:0] and leaves it unchanged, and a write of any value
 clears it.
 
+Bits that are not listed read as 0 and are ignored on write. A write to a
+read-only register ends without ``apb_pslverr`` and has no effect.
+
 10.2 STATUS
 -----------
 
