@@ -569,8 +569,9 @@ nothing unless every region is IDLE. The pool base is 0 after ``rst_n``.
 
 When ECC_INJECT has an enable bit set, the next table word written to a table
 macro (by an allocation, a state change or a write-back) has the enabled
-code-word bits inverted, and ECC_INJECT then clears itself. Initialization
-writes are not affected. It serves tests of the correction path.
+code-word bits inverted, and ECC_INJECT then clears itself. Where both fields
+name the same bit, it is inverted twice, so the word is written unchanged.
+Initialization writes are not affected. It serves tests of the correction path.
 
 10.6 REGION_STATUS
 ------------------
