@@ -562,7 +562,9 @@ with ``apb_pslverr``. Reads of COMMAND return 0.
 --------------
 
 A write to POOL_BASE_LO or POOL_BASE_HI ends with ``apb_pslverr`` and changes
-nothing unless every region is IDLE. The pool base is 0 after ``rst_n``.
+nothing unless every region is IDLE. The pool base is 0 after ``rst_n``. A
+request's shadow, discard or pointer address uses the pool base of its route
+cycle.
 
 10.5 ECC_INJECT
 ---------------
