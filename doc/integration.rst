@@ -44,7 +44,9 @@ The port budgets count from the mean arrival of ``clk`` at the block's own
 registers, not from the ``clk`` pin. The chip's clock tree must therefore
 deliver the clock to the registers of the transaction layer and the media
 controller at the same mean arrival. The block's insertion delay from the
-``clk`` pin is at most 350 ps, planned at 320 ps.
+``clk`` pin is at most 350 ps. On the sign-off layout of runs R12 and R13 it
+is 436.3 ps at the slow corner, which misses the limit, and 315.4 ps at the
+fast corner (README, table of targets and results).
 
 ``clk`` runs at 900 MHz and ``pclk`` at 100 MHz, with no phase relation. In
 scan shift both run at 100 MHz. ``scan_en`` and ``scan_mode`` must be held at
@@ -114,9 +116,9 @@ initialization ends with ``apb_pslverr``.
 7. Floorplan and abutment
 =========================
 
-The core is 278 x 185 um and the die about 282 x 189 um, wider east to
-west. The
-outline is an estimate and is fixed at RTL freeze, which is not yet declared.
+The core is 296.838 x 198.720 um and the die 301.158 x 203.040 um, wider
+east to west. The outline is fixed with the RTL freeze (Remapper
+specification, section 14).
 The pins are placed as listed below.
 
 ==================  ========================================  ======  ==============================
@@ -143,10 +145,9 @@ signal may be routed over it.
 ========
 
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, which span
-the whole block. The chip's grid connects to them. The block draws about
-120 mW at 900 MHz and the typical corner, of which 60 mW are the 20 macros at
-3 mW each. The cell share is an estimate until the power run on the
-testbench's sustained workload.
+the whole block. The chip's grid connects to them. On the testbench's
+sustained workload at 900 MHz and the typical corner the block draws
+130.8 mW (runs R12 and R13), of which 111.6 mW are the 20 macros (run R12).
 
 The static IR drop limit of 2% of 0.7 V (14 mV) on each rail applies inside
 the block, measured from its M9 pins, with 10 mV planned. The chip's own drop
