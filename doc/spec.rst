@@ -78,21 +78,22 @@ A request is accepted at the ``clk`` edge at which ``host_req_valid`` and
 stages, each ending with a register, and never stalls. Anything that could
 stall it (a bank without room for an update, no free write-data entry, no
 parking reservation) holds ``host_req_ready`` low before acceptance instead. A
-request is said to be in a stage during the cycle that ends when that stage's
-register is loaded.
+request is said to be in a stage during the cycle that begins when that
+stage's register is loaded, and the stage's logic works in that cycle.
 
 The stages are listed below with the edge at which each register is loaded.
 
 =====  ====  ===================================================================
-Stage  Edge  Work in the cycle that ends at the edge
+Stage  Edge  Work in the cycle that begins at the edge
 =====  ====  ===================================================================
-I      0     capture from the pins; the load enable is ``host_req_ready``, a
-             register, so no logic sits between the pins and the flip-flops
-H      1     hash, bank and set; stamping of region writes (Remapper interface
-             specification, section 7.2); macro address and enable into the
-             macro registers of the request's bank
+I      0     capture from the pins at this edge, with ``host_req_ready`` as
+             the load enable, a register, so no logic sits between the pins and
+             the flip-flops; hash, bank and set; stamping of region writes
+             (Remapper interface specification, section 7.2)
+H      1     macro address and enable into the macro registers of the
+             request's bank
 T      2     address and enable reach both way macros, which capture them at
-             this edge; set match against the update buffer
+             the next edge; set match against the update buffer
 K      3     macro access (218 ps, typical-only model), forwarding mux,
              SEC-DED syndrome, raw tag compare on both ways, region-state check
              with the commit bypass, way select
@@ -100,9 +101,10 @@ C      4     correction; the decision again on corrected or newly forwarded
              entries, with the commit bypass and the update of the same cycle;
              route
 A      5     pointer pop, table update into the bank's update port, insertion
-             into the egress queue or the parking queue, region counts
-E      6     head of the egress queue into the output register, with its
-             media address
+             into the egress queue or the parking queue, region counts; the
+             head of the egress queue, with its media address, is loaded into
+             the output register at the next edge
+E      6     output register drives the media request channel
 media  7     transfer, with ``media_req_ready`` high
 =====  ====  ===================================================================
 
@@ -172,19 +174,19 @@ macro word. The match bits are registered, so K and C only multiplex. Every
 update formed while the request is in H, T, K or C is seen, as follows.
 
 - An update formed while the request is in H is in the update buffer by edge
-  1 and is found by the set match in T.
+  2 and is found by the set match in T.
 - In T the request's set is compared with every buffer entry and with the
   A-slot update of that cycle. The matching ways and their entries are
-  registered at edge 2.
+  registered at edge 3.
 - An A-slot update of the same bank and set formed while the request is in K
-  sets the match bits again and replaces the forwarded entries at edge 3.
+  sets the match bits again and replaces the forwarded entries at edge 4.
 - An A-slot update of the same set formed while the request is in C is
   merged into the C decision directly. This is the only forward that is not
   registered, and it starts from registers at the beginning of the cycle.
 
-K decides from the macro word and the entries forwarded by edge 2. C decides
+K decides from the macro word and the entries forwarded by edge 3. C decides
 again whenever its inputs differ from those of K: a nonzero syndrome, a
-forward registered at edge 3 or an update in its own cycle. The walker's table
+forward registered at edge 4 or an update in its own cycle. The walker's table
 reads take the same forwarding path.
 
 3.4 Commit bypass and ECC
@@ -193,8 +195,10 @@ reads take the same forwarding path.
 The acknowledge of a PTR_WRITE is registered at the edge at which it is
 taken. In the following cycle the commit that it decodes is ORed into the
 region-state vector at K and again at C, and from the next edge the region
-table holds COMMITTED. The route therefore follows section 7.3 of the
-Remapper interface specification with no stall.
+table holds COMMITTED. A request accepted at edge 0 is in C between edges 4
+and 5, so its route sees the commit of an acknowledge taken at or before edge
+4 and not that of a later one, as section 7.3 of the Remapper interface
+specification states, with no stall.
 
 K computes the syndromes of both raw ways. Correction is kept off the K path.
 C corrects both ways and, where a syndrome is nonzero, makes the whole
