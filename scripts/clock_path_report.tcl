@@ -3,12 +3,12 @@
 # ==============================================================================
 # Environment: CHECK_DB (routed database), CHECK_SPEF (its parasitics;
 # without it they are estimated from the placement),
-# CHECK_MODE (func or shift) and optionally CHECK_CORNER (slow or fast,
-# slow by default). For the latest and the earliest clock sink, and for the
-# register nearest the registers' mean arrival, the clock path is walked
-# back from the sink to the port, and each level's cell and wire delay are
-# printed with the level's kind: trunk, tree, gate or leaf. A report, not a
-# check: scripts/clock_tree_check.tcl judges the limits.
+# CHECK_MODE (func or shift) and optionally CHECK_CORNER (slow, typical or
+# fast, slow by default). For the latest and the earliest clock sink, and
+# for the register nearest the registers' mean arrival, the clock path is
+# walked back from the sink to the port, and each level's cell and wire
+# delay are printed with the level's kind: trunk, tree, gate or leaf. A
+# report, not a check: scripts/clock_tree_check.tcl judges the limits.
 
 source [file dirname [info script]]/clock_common.tcl
 
