@@ -1,7 +1,8 @@
 # ==============================================================================
 # clock_common.tcl: procedures shared by the clock tree scripts
 # ==============================================================================
-# Sourced by scripts/clock_tree_check.tcl and scripts/clock_path_report.tcl.
+# Sourced by scripts/clock_tree_check.tcl, scripts/clock_path_report.tcl and
+# scripts/clock_whatif.tcl.
 
 source [file dirname [info script]]/../flow/common.tcl
 
@@ -66,14 +67,14 @@ proc load_clock_view {db mode spef caller} {
     sta::worst_slack_cmd max
 }
 
-# Late arrival of the rising edge of clk at a pin and corner, in ps, or ""
-# where no clock arrives
-proc clock_latency {pin corner} {
+# Late arrival of a clock's rising edge at a pin and corner, in ps, or ""
+# where that clock does not arrive
+proc clock_latency {pin clock corner} {
     set found ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop" [$path tag]]} continue
+        if {![regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop" [$path tag]]} continue
         set time [expr {[$path arrival] * 1e12}]
         if {$found eq "" || $time > $found} {
             set found $time

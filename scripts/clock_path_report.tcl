@@ -17,7 +17,7 @@ set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "sl
 load_clock_view $::env(CHECK_DB) $mode [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}] clock_path_report
 
 proc latency {pin} {
-    return [clock_latency $pin $::corner]
+    return [clock_latency $pin clk $::corner]
 }
 
 proc kind {cell ref} {

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_tree_check.tcl: insertion delay and skew of clk
+# clock_tree_check.tcl: insertion delay and skew of clk and pclk
 # ==============================================================================
 # Environment: CHECK_DB (routed database), CHECK_SPEF (its parasitics),
 # CHECK_MODE (func or shift), and optionally CLOCK_MAX_LATENCY and
@@ -24,64 +24,85 @@ set mode $::env(CHECK_MODE)
 load_clock_view $::env(CHECK_DB) $mode [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}] clock_tree_check
 
 # ------------------------------------------------------------------------------
-# Sinks
-# ------------------------------------------------------------------------------
-
-# Every clock pin of a register or macro that clk reaches
-set sinks [all_registers -clock clk -clock_pins]
-set macros 0
-foreach pin $sinks {
-    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        incr macros
-    }
-}
-if {!$macros} {
-    error "no macro clock pin among the sinks of clk"
-}
-
-# ------------------------------------------------------------------------------
 # Check
 # ------------------------------------------------------------------------------
 
-set failures 0
-foreach corner {slow fast} {
-    set latest  ""
-    set earliest ""
-    set missing {}
+# Sinks are the clock pins of every register and macro that the clock
+# reaches. Insertion delay is the latest arrival, and skew the spread
+# between the latest and the earliest.
+set failures {}
+set rows {}
+foreach clock {clk pclk} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    set macros 0
     foreach pin $sinks {
-        set time [clock_latency $pin $corner]
-        if {$time eq ""} {
-            lappend missing [get_full_name $pin]
-            continue
-        }
-        if {$latest eq "" || $time > [lindex $latest 0]} {
-            set latest [list $time [get_full_name $pin]]
-        }
-        if {$earliest eq "" || $time < [lindex $earliest 0]} {
-            set earliest [list $time [get_full_name $pin]]
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr macros
         }
     }
-    if {[llength $missing]} {
-        puts "FAIL $mode $corner: [llength $missing] sinks without a clock, first [lindex $missing 0]"
-        incr failures
+    if {![llength $sinks]} {
+        lappend failures "$clock has no sinks"
         continue
     }
-    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    puts [format "%-5s %-4s %6d sinks (%d macros)  insertion %6.1f ps (limit %.0f)  skew %6.1f ps (limit %.0f)" \
-        $mode $corner [llength $sinks] $macros [lindex $latest 0] $max_latency $skew $max_skew]
-    puts [format "      latest   %6.1f ps  %s" {*}$latest]
-    puts [format "      earliest %6.1f ps  %s" {*}$earliest]
-    if {[lindex $latest 0] > $max_latency} {
-        puts [format "FAIL %s %s: insertion delay %.1f ps over %.0f ps" $mode $corner [lindex $latest 0] $max_latency]
-        incr failures
+    if {$clock eq "clk" && !$macros} {
+        lappend failures "no macro clock pin among the sinks of clk"
     }
-    if {$skew > $max_skew} {
-        puts [format "FAIL %s %s: skew %.1f ps over %.0f ps" $mode $corner $skew $max_skew]
-        incr failures
+
+    foreach corner [dict keys $clock_corners] {
+        set latest   ""
+        set earliest ""
+        set missing  {}
+        foreach pin $sinks {
+            set time [clock_latency $pin $clock $corner]
+            if {$time eq ""} {
+                lappend missing [get_full_name $pin]
+                continue
+            }
+            if {$latest eq "" || $time > [lindex $latest 0]} {
+                set latest [list $time [get_full_name $pin]]
+            }
+            if {$earliest eq "" || $time < [lindex $earliest 0]} {
+                set earliest [list $time [get_full_name $pin]]
+            }
+        }
+        if {[llength $missing]} {
+            lappend failures "$clock $corner: [llength $missing] of [llength $sinks] sinks without a clock arrival, first [lindex $missing 0]"
+            lappend rows [list $clock $corner [llength $sinks] $macros - - - FAIL - -]
+            continue
+        }
+
+        set insertion [lindex $latest 0]
+        set skew [expr {$insertion - [lindex $earliest 0]}]
+        set result pass
+        if {$insertion > $max_latency} {
+            lappend failures [format "%s %s: insertion delay %.1f ps over %.0f ps" $clock $corner $insertion $max_latency]
+            set result FAIL
+        }
+        if {$skew > $max_skew} {
+            lappend failures [format "%s %s: skew %.1f ps over %.0f ps" $clock $corner $skew $max_skew]
+            set result FAIL
+        }
+        lappend rows [list $clock $corner [llength $sinks] $macros \
+            [format %.1f $insertion] [format %.1f [lindex $earliest 0]] [format %.1f $skew] $result \
+            [lindex $latest 1] [lindex $earliest 1]]
     }
 }
 
-if {$failures} {
-    error "clock_tree_check: $failures failures"
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set layout "%-5s %-5s %-7s %6s %6s %12s %11s %7s %-6s %s / %s"
+puts [format "clock_tree_check: %s, limits insertion %.0f ps, skew %.0f ps" $mode $max_latency $max_skew]
+puts [format $layout mode clock corner sinks macros insertion_ps earliest_ps skew_ps result latest_sink earliest_sink]
+foreach row $rows {
+    puts [format $layout $mode {*}$row]
+}
+foreach failure $failures {
+    puts "FAIL $mode $failure"
+}
+
+if {[llength $failures]} {
+    error "clock_tree_check: $mode, [llength $failures] failures"
 }
 puts "clock_tree_check: $mode passes"

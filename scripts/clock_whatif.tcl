@@ -26,7 +26,7 @@ proc report_arrivals {step} {
     set earliest ""
     set sum 0.0
     foreach pin $sinks {
-        set time [clock_latency $pin slow]
+        set time [clock_latency $pin clk slow]
         if {$time eq ""} {
             error "clock_whatif: [get_full_name $pin] has no clock arrival"
         }
