@@ -113,12 +113,15 @@ views: $(LAYOUT_STAGE)
 # The clock tree, SLVT share and utilization of the routed layout. They
 # fail on a miss but gate no stage, so that a layout that misses a target
 # still reaches GDS. CLOCK_MAX_LATENCY and CLOCK_MAX_SKEW (ps) may tighten
-# the clock limits.
+# the clock limits. An empty CLOCK_SPEF estimates the parasitics from the
+# placement, for a layout before routing (LAYOUT=cts).
+CLOCK_SPEF ?= $(FLOW_BUILD)/$(LAYOUT).spef
+
 .PHONY: check-clock check-utilization check-slvt-final check-backend
 check-clock:
 	@status=0; \
 	for mode in func shift; do \
-	    CHECK_DB=$(FLOW_BUILD)/$(LAYOUT).odb CHECK_SPEF=$(FLOW_BUILD)/$(LAYOUT).spef CHECK_MODE=$$mode \
+	    CHECK_DB=$(FLOW_BUILD)/$(LAYOUT).odb $(if $(CLOCK_SPEF),CHECK_SPEF=$(CLOCK_SPEF)) CHECK_MODE=$$mode \
 	        $(OPENROAD) $(CLOCK_CHECK) || status=1; \
 	done; \
 	exit $$status
