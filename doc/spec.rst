@@ -736,8 +736,9 @@ skew             tree and leaf balance                60 ps   80     20 ps
 Both budgets include the macro clock pins of the typical-only model and are
 estimates until measured. ``pclk`` enters on the north edge near the middle
 and clocks a few hundred flip-flops just below it, so its tree is small.
-Insertion delay, skew and clock slew of both trees are measured at every
-corner by the project's clock script.
+The project's clock script measures the insertion delay and skew of both
+trees at every corner in both modes, and sign-off measures clock slew at
+the typical corner.
 
 12. Power plan
 ==============
