@@ -35,8 +35,8 @@ lvs, electrical, power, ir and record, and two were open under their
 rows in signoff/pending: slack (setup -37.2 ps at SS on 4 endpoints into
 the decide stage, hold met at every corner) and clocks (clock slew 73.9
 ps at TT on 18 pins of two clock nets). Of the project's own checks the
-clock tree check fails at SS (insertion 436.3 ps, skew 93.5 ps); the
-others pass.
+clock tree check, which then measured `clk` alone, fails at SS
+(insertion 436.3 ps, skew 93.5 ps); the others pass.
 
 How the layout got there, run by run (runs/runs.rst lists every run with
 its record):
@@ -119,7 +119,7 @@ Targets against measured results are listed below.
 | slew and capacitance | Liberty limits | R13 and R12 after ECO: met; R10: 20 pins over the slew limit at SS, worst 0.64 ns (scan_mode's net), 1 output 0.7 fF over its capacitance limit | runs R13, R12, sign-off `electrical`; run R10 |
 | clock slew at TT | 60 ps | 73.9 ps, 18 pins over (R13 and R12 after ECO); R10: 77.2 ps, 113 pins; R14 (second ECO round): no register or macro clock pin over 58 ps in a session of the typical corner, no sign-off run | runs R13, R12, sign-off `clocks`; run R14, the session of `flow/eco_clock.tcl` (then named eco2_clock.tcl) |
 | port skew | 55.6 ps | 42.2 ps at SS, 0 of 1,434 port registers over (R13; R12 the same); R10: 60.7 ps on 1 | runs R13, R12, sign-off `clocks` |
-| clock insertion / skew at SS | 350 / 80 ps | R13 and R12 after ECO, func and shift: 436.3 / 93.5 ps, FF 315.4 / 78.4 ps (met at FF, missed at SS); R10: 504.8 / 173.3 ps; study on R12's placement, placement parasitics: 386.4 / 85.3 ps | runs R13, R12, R10, `scripts/clock_tree_check.tcl` |
+| clock insertion / skew, `clk` and `pclk`, SS, TT and FF, func and shift | 350 / 80 ps | `clk` only, at SS and FF: R13 and R12 after ECO, func and shift: SS 436.3 / 93.5 ps, FF 315.4 / 78.4 ps (met at FF, missed at SS); R10: SS 504.8 / 173.3 ps; study on R12's placement, placement parasitics: SS 386.4 / 85.3 ps. No routed figures yet for `pclk` or for TT | runs R13, R12, R10, `scripts/clock_tree_check.tcl` |
 | SLVT share | at most 32% of cells | 3.1% after the clock tree, 4.1% after global and detailed routing and the ECO stage | runs R12, R13, `flow/slvt_share.tcl` |
 | starting utilization | 53% | 52.1% at the floorplan, 57.0% placed, 59.2% after the clock tree, 59.5% after the ECO stage | runs R12, R13, `scripts/utilization_check.tcl` |
 | no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | runs R12, R13, `scripts/check_no_256x128.tcl` |
