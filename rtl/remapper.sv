@@ -739,4 +739,16 @@ module remapper
     .past_commit  (past_commit)
   );
 
+  // The answer crosses to pclk unsynchronized, so it must hold from the
+  // acknowledge until the APB domain drops the request, also across a reset
+  // of rst_n alone. The flag has no reset and no load, so synthesis removes
+  // it, and it is undefined until prst_n has cleared bridge_req.
+  logic answer_owed;
+
+  always_ff @(posedge clk) begin
+    answer_owed <= bridge_req & (answer_owed | bridge_ack);
+  end
+
+  assert property (@(posedge clk) disable iff (!prst_n) answer_owed |-> $stable({bridge_rdata, bridge_err}));
+
 endmodule

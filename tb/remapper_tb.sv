@@ -23,10 +23,19 @@ module remapper_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // pclk starts at an odd offset so that its edges walk across those of clk
+  // pclk starts at an odd offset so that its edges walk across those of clk.
+  // A test sets its phase by lengthening one low half (pclk_stretch).
+  real pclk_stretch = 0.0;
+
   initial begin
     #3.217;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #5.0 pclk = ~pclk;
+      if (!pclk && pclk_stretch > 0.0) begin
+        #(pclk_stretch);
+        pclk_stretch = 0.0;
+      end
+    end
   end
 
   always @(negedge clk) cycle = cycle + 1;
@@ -3385,7 +3394,98 @@ module remapper_tb;
         reset_scenario(kind, offset, round);
       end
       drain("resets");
+      read_across_main_reset();
       check_status(1, 0, "resets end");
+    endtask
+
+    // Lengthens one low half of pclk so that its next rising edge comes lead
+    // ns after a rising edge of clk
+    task align_pclk(real lead);
+      real clk_rise;
+      real phase;
+      real clk_period;
+      @(posedge clk);
+      clk_rise = $realtime;
+      @(posedge clk);
+      clk_period = $realtime - clk_rise;
+      @(posedge pclk);
+      phase = $realtime - clk_rise;
+      while (phase >= clk_period) phase -= clk_period;
+      pclk_stretch = lead - phase;
+      if (pclk_stretch < 0.0) pclk_stretch += clk_period;
+      repeat (2) @(posedge pclk);
+    endtask
+
+    // rst_n alone is pulsed for 4 clk cycles at each clk cycle of a register
+    // read's handshake, from the rise of bridge_req at the second pclk edge of
+    // the access to the pclk edge that ends it, at five phases of pclk.
+    task read_across_main_reset();
+      bit [31:0] value = 32'h1234_5678;
+      bit [31:0] data;
+      bit        error;
+      bit        aborted;
+      int        span;
+      int        refused = 0;
+      int        answered = 0;
+      begin_test("read_across_main_reset");
+      apb_access(1, REG_POOL_BASE_LO, value, data, error, aborted);
+      verify(!error && !aborted, "POOL_BASE_LO write ended with pslverr");
+      for (int phase = 0; phase < 5; phase++) begin
+        real lead = period_ns * (phase + 0.5) / 5.0;
+
+        // handshake length at this phase
+        align_pclk(lead);
+        span = 0;
+        fork
+          apb_access(0, REG_POOL_BASE_LO, '0, data, error, aborted);
+          begin
+            @(posedge apb_penable);
+            @(posedge pclk);
+            while (!apb_done) begin
+              @(posedge clk);
+              span++;
+            end
+          end
+        join
+        verify(!error && !aborted && data == value, $sformatf("phase %0d: POOL_BASE_LO reads %h, pslverr %0d", phase, data, error));
+
+        for (int offset = 0; offset <= span; offset++) begin
+          int waited = 0;
+          align_pclk(lead);
+          fork
+            apb_access(0, REG_POOL_BASE_LO, '0, data, error, aborted);
+            begin
+              @(posedge apb_penable);
+              @(posedge pclk);
+              repeat (offset) @(posedge clk);
+              pulse_main_reset();
+            end
+          join
+          verify(!aborted && (error || data == value),
+                 $sformatf("phase %0d offset %0d: read across rst_n ended with %h and no pslverr", phase, offset, data));
+          if (error) refused++;
+          else answered++;
+
+          // initialized and usable again
+          while (!host_req_ready && waited < 400) begin
+            @(posedge clk);
+            waited++;
+          end
+          verify(host_req_ready, $sformatf("phase %0d offset %0d: host_req_ready low 400 cycles after the reset", phase, offset));
+          repeat (3) @(posedge pclk);
+          apb_access(1, REG_POOL_BASE_LO, value, data, error, aborted);
+          verify(!error && !aborted, $sformatf("phase %0d offset %0d: POOL_BASE_LO write after the reset ended with pslverr", phase, offset));
+          apb_access(0, REG_POOL_BASE_LO, '0, data, error, aborted);
+          verify(!error && !aborted && data == value,
+                 $sformatf("phase %0d offset %0d: POOL_BASE_LO reads %h after the reset, pslverr %0d", phase, offset, data, error));
+        end
+        $display("phase %0d: pclk %0.3f ns after clk, handshake %0d clk cycles", phase, lead, span);
+      end
+      $display("reads across rst_n: %0d ended with pslverr, %0d with the register", refused, answered);
+      verify(refused > 0 && answered > 0, "the reset points did not span the handshake");
+      apb_access(1, REG_POOL_BASE_LO, model.pool_base[31:0], data, error, aborted);
+      verify(!error && !aborted, "POOL_BASE_LO restore ended with pslverr");
+      end_test();
     endtask
 
     // -------------------------------------------------------------------------
