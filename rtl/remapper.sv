@@ -86,7 +86,6 @@ module remapper
   // main domain, whose reset can end first, would take their request for a
   // register access.
   logic apb_rst_n_main;
-  logic bridge_rst_n;
 
   remapper_reset_sync u_apb_reset_main (
     .clk       (clk),
@@ -94,8 +93,6 @@ module remapper
     .scan_mode (scan_mode),
     .rst_n_out (apb_rst_n_main)
   );
-
-  assign bridge_rst_n = main_rst_n & apb_rst_n_main;
 
   // ---------------------------------------------------------------------------
   // Initialization
@@ -697,7 +694,8 @@ module remapper
 
   remapper_apb_bridge u_apb_bridge (
     .clk          (clk),
-    .rst_n        (bridge_rst_n),
+    .rst_n        (main_rst_n),
+    .apb_rst_n    (apb_rst_n_main),
     .bridge_req   (bridge_req),
     .bridge_write (bridge_write),
     .bridge_addr  (bridge_addr),

@@ -173,7 +173,7 @@ module remapper_apb #(
     end
   end
 
-  // Answer fields, stable in the main domain while the acknowledge is high
+  // Answer fields, held in the main domain until it sees the request fall
   always_ff @(posedge pclk) begin
     if (state == REQUEST && ack_sync) begin
       answer_data <= bridge_rdata;

@@ -5,6 +5,7 @@
 module remapper_apb_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        apb_rst_n,
 
   // Handshake from the APB domain
   input  logic        bridge_req,
@@ -33,27 +34,36 @@ module remapper_apb_bridge (
     .q   (req_sync)
   );
 
+  // HOLD waits for the request to fall, with the acknowledge high if it
+  // follows an answer
   typedef enum logic [1:0] {
     IDLE = 2'd0,
     WAIT = 2'd1,
-    ACK  = 2'd2
+    HOLD = 2'd2
   } state_t;
 
   state_t state;
+  logic   running;
   logic   start;
+  logic   finish;
+  logic   answer;
   logic   withdrawn;
 
   // Request fields have been stable for two cycles when req_sync rises.
-  // A request withdrawn by an APB-domain reset while the register access is
-  // open gets no acknowledge, so that a later request is never answered with
-  // its result.
-  assign start = (state == IDLE) & req_sync;
+  // A request withdrawn while the register access is open gets no
+  // acknowledge, so that a later request is never answered with its result.
+  assign running = rst_n & apb_rst_n;
+  assign start   = (state == IDLE) & req_sync;
+  assign finish  = (state == WAIT) & creg_done;
+  assign answer  = running & finish & req_sync & ~withdrawn;
 
+  // Either reset leaves the bridge in HOLD, so that a request raised before
+  // the reset is never started. The APB domain drops it once it has taken
+  // the answer or seen the main domain busy.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state      <= IDLE;
+    if (!running) begin
+      state      <= HOLD;
       creg_valid <= 1'b0;
-      bridge_ack <= 1'b0;
       withdrawn  <= 1'b0;
     end else begin
       creg_valid <= start;
@@ -68,23 +78,34 @@ module remapper_apb_bridge (
           if (!req_sync) begin
             withdrawn <= 1'b1;
           end
-          if (creg_done && (withdrawn || !req_sync)) begin
+          if (answer) begin
+            state <= HOLD;
+          end else if (finish) begin
             state <= IDLE;
-          end else if (creg_done) begin
-            state      <= ACK;
-            bridge_ack <= 1'b1;
           end
         end
-        ACK: begin
+        HOLD: begin
           if (!req_sync) begin
-            state      <= IDLE;
-            bridge_ack <= 1'b0;
+            state <= IDLE;
           end
         end
         default: begin
-          state <= IDLE;
+          state <= HOLD;
         end
       endcase
+    end
+  end
+
+  // A reset of rst_n alone keeps a raised acknowledge until the request
+  // falls, so that the APB domain never takes an answer on an acknowledge
+  // cut short by the main domain.
+  always_ff @(posedge clk) begin
+    if (!apb_rst_n) begin
+      bridge_ack <= 1'b0;
+    end else if (answer) begin
+      bridge_ack <= 1'b1;
+    end else if (rst_n && state == HOLD && !req_sync) begin
+      bridge_ack <= 1'b0;
     end
   end
 
@@ -93,7 +114,7 @@ module remapper_apb_bridge (
   // does not mask would carry it into the region table (four-state
   // simulation of run R10).
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       creg_write <= 1'b0;
       creg_addr  <= '0;
       creg_wdata <= '0;
@@ -104,9 +125,10 @@ module remapper_apb_bridge (
     end
   end
 
-  // Answer held while the acknowledge is high
+  // The answer has no reset and changes only as the acknowledge rises, which
+  // is after the request has been seen low since the last answer.
   always_ff @(posedge clk) begin
-    if (state == WAIT && creg_done) begin
+    if (answer) begin
       bridge_rdata <= creg_rdata;
       bridge_err   <= creg_err;
     end

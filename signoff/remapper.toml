@@ -61,7 +61,7 @@ scheme = "reset"
 from   = ["prst_n"]
 to     = ["u_apb_reset_main.stage"]
 modes  = ["func"]
-reason = "the APB reset also holds the main end of the register handshake idle, through a synchronizer in the clk domain"
+reason = "the APB reset also resets the main end of the register handshake, through a synchronizer in the clk domain, and that end then waits for the request to be seen low"
 
 [[crossing]]
 scheme = "reset"
@@ -78,7 +78,7 @@ reason = "request fields held by the APB domain while bridge_req is high, taken 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge.bridge_err", "u_apb_bridge.bridge_rdata"]
-reason = "answer held by the clk domain while bridge_ack is high, taken in the pclk domain when the synchronized acknowledge rises"
+reason = "answer written only as bridge_ack rises, which the clk domain does only after seeing bridge_req low since the previous answer, and reset by neither reset, so it holds until the pclk domain has taken it on the synchronized acknowledge or abandoned it and lowered bridge_req"
 
 # ------------------------------------------------------------------------------
 # Power
