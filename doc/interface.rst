@@ -607,9 +607,10 @@ region IDLE, the pool base 0, all counters 0, every shadow line free. Regions
 that had not reached their commit point lose only writes that no reader could
 see, so the invariants hold. Firmware must assert ``rst_n`` alone only while
 no region is in DRAIN, PTR or COMMITTED; a reset at another time sets
-RESET_LOST. The APB domain keeps running; a main-domain access in progress
-ends with ``apb_pslverr``, and such a command may or may not have taken effect
-before the reset.
+RESET_LOST. The APB domain keeps running. A main-domain access in progress
+ends either with the answer that the main domain gave before the reset or with
+``apb_pslverr``, and in the second case a command may or may not have taken
+effect before the reset.
 
 11.2 APB domain reset
 ---------------------
