@@ -3166,6 +3166,8 @@ module remapper_tb;
       review_every_region();
       review_free_beside_full_copy_slots();
       review_abort_parked_under_traffic();
+      review_ack_under_bank_traffic();
+      review_walker_under_bank_traffic();
       drain("review three");
       check_regions(0, 16);
       check_counters(0, 1000, 0, "review three");
@@ -3436,6 +3438,168 @@ module remapper_tb;
     // -------------------------------------------------------------------------
     // Verdict
     // -------------------------------------------------------------------------
+
+    // -------------------------------------------------------------------------
+    // Side updates under bank traffic
+    // -------------------------------------------------------------------------
+
+    // A head acknowledge waits at most 16 cycles for its gap. The gap lowers
+    // the registered host_req_ready one edge later, its empty slot passes the
+    // 8-cycle pipeline bound to stage A, where the update is formed, and the
+    // registered media_ack_ready rises at the next edge: 16 + 1 + 8 + 1.
+    localparam int ACK_LOW_BOUND  = 26;
+
+    // host_req_ready is low for buffer room only until the requests accepted
+    // have done their lookups (8-cycle pipeline bound) and the buffer has
+    // written its 4 entries, and a gap may adjoin: 8 + 4 + 1.
+    localparam int HOST_LOW_BOUND = 13;
+
+    bit watching       = 0;
+    int ack_low_run    = 0;
+    int host_low_run   = 0;
+    int ack_low_start  = 0;
+    int host_low_start = 0;
+
+    // longest runs of an acknowledge refused and of a request refused
+    task watch_ready();
+      int ack_run  = 0;
+      int host_run = 0;
+      ack_low_run  = 0;
+      host_low_run = 0;
+      while (watching) begin
+        @(negedge clk);
+        ack_run  = (media_ack_valid && !media_ack_ready) ? ack_run + 1 : 0;
+        host_run = (host_req_valid && !host_req_ready) ? host_run + 1 : 0;
+        if (ack_run > ack_low_run) begin
+          ack_low_run   = ack_run;
+          ack_low_start = cycle - ack_run + 1;
+        end
+        if (host_run > host_low_run) begin
+          host_low_run   = host_run;
+          host_low_start = cycle - host_run + 1;
+        end
+      end
+    endtask
+
+    function void verify_ready_runs(string what);
+      verify(ack_low_run <= ACK_LOW_BOUND,
+             $sformatf("%s: media_ack_ready low for %0d cycles from %0d with an acknowledge presented, bound %0d",
+                       what, ack_low_run, ack_low_start, ACK_LOW_BOUND));
+      verify(host_low_run <= HOST_LOW_BOUND,
+             $sformatf("%s: host_req_ready low for %0d cycles from %0d with a request presented, bound %0d",
+                       what, host_low_run, host_low_start, HOST_LOW_BOUND));
+    endfunction
+
+    int traffic_start = 0;
+
+    // back-to-back region writes to fresh lines of bank 0 from set 40 on
+    task start_bank_traffic(input int regions[$], input int count, input bit [28:0] tag, output bit [15:0] tags[$]);
+      watching = 1;
+      fork
+        watch_ready();
+      join_none
+      @(negedge clk);
+      traffic_start = cycle;
+      for (int k = 0; k < count; k++)
+        tags.push_back(post(HOST_REGION_WRITE, line_at(0, (40 + k / regions.size()) % 256, tag + 29'(k % regions.size())),
+                            regions[k % regions.size()]));
+    endtask
+
+    task end_bank_traffic(input bit [15:0] tags[$], input string what);
+      wait_all_left(tags, 4000, what);
+      watching = 0;
+      $display("%s: %0d writes accepted in %0d cycles, longest refusals: acknowledge %0d, request %0d", test_name,
+               tags.size(), accepted(tags[$]) - traffic_start, ack_low_run, host_low_run);
+      verify_ready_runs(what);
+      foreach (tags[k]) verify(is_shadow(route(tags[k])), $sformatf("%s: write %0d left to %h", what, k, route(tags[k])));
+    endtask
+
+    // poll a region until IDLE or until the last write is accepted
+    task idle_during_traffic(input int r, input bit [15:0] last, output bit idle);
+      bit [31:0] data;
+      idle = 0;
+      while (!idle && accepted(last) < 0) begin
+        read_status(r, data);
+        idle = data[2:0] == IDLE && accepted(last) < 0;
+      end
+    endtask
+
+    // Region q's 40 copy acknowledges are released while region r keeps bank
+    // 0's update buffer at its admission limit. Stage A has no bank 0 update
+    // in more than half of those cycles, and one buffer entry is kept for side
+    // updates, so q must reach IDLE long before the traffic ends.
+    task review_ack_under_bank_traffic();
+      int        q = 25;
+      int        r = 26;
+      int        writers[$];
+      bit [39:0] lines[$];
+      bit [15:0] tags[$];
+      bit        idle;
+      begin_test("ack_under_bank_traffic");
+      for (int k = 0; k < 40; k++) lines.push_back(line_at(0, k, 29'h1E0));
+      open_region(q);
+      write_lines(q, lines);
+      commit_copying(q, lines);
+      open_region(r);
+
+      writers.push_back(r);
+      start_bank_traffic(writers, 250, 29'h1E1, tags);
+      wait_cycles(40);
+      media.hold_copies = 0;
+      idle_during_traffic(q, tags[$], idle);
+      verify(idle, $sformatf("region %0d not IDLE before the last of region %0d's writes was accepted at edge %0d",
+                             q, r, accepted(tags[$])));
+      end_bank_traffic(tags, "writes of r");
+
+      wait_state(q, IDLE, 20000, test_name);
+      verify_status(q, IDLE, 0, 0, "after the copy-back");
+      abort_region(r);
+      wait_state(r, IDLE, 20000, test_name);
+      end_test();
+    endtask
+
+    // Region f is aborted and region c committed while regions g and h keep
+    // bank 0's buffer at its limit, so the walker frees f's 24 entries and
+    // marks c's 8 entries COPYING under the traffic.
+    task review_walker_under_bank_traffic();
+      int        f = 27;
+      int        c = 24;
+      int        writers[$];
+      bit [39:0] freed[$];
+      bit [39:0] copied[$];
+      bit [15:0] tags[$];
+      bit        idle;
+      int        late = 0;
+      begin_test("walker_under_bank_traffic");
+      for (int k = 0; k < 24; k++) freed.push_back(line_at(0, k, 29'h1E2));
+      for (int k = 0; k < 8; k++) copied.push_back(line_at(0, 24 + k, 29'h1E2));
+      foreach (copied[k]) forget_line(copied[k]);
+      open_region(f);
+      write_lines(f, freed);
+      open_region(c);
+      write_lines(c, copied);
+      writers.push_back(28);
+      writers.push_back(29);
+      foreach (writers[k]) open_region(writers[k]);
+
+      start_bank_traffic(writers, 432, 29'h1E3, tags);
+      wait_cycles(60);
+      abort_region(f);
+      commit_region(c);
+      idle_during_traffic(f, tags[$], idle);
+      verify(idle, $sformatf("region %0d not IDLE before the last write was accepted at edge %0d", f, accepted(tags[$])));
+      end_bank_traffic(tags, "writes of g and h");
+      foreach (copied[k]) if (!copy_left_at.exists(copied[k]) || copy_left_at[copied[k]] > accepted(tags[$])) late++;
+      verify(late == 0, $sformatf("%0d of region %0d's COPYs left after the last write was accepted at edge %0d",
+                                  late, c, accepted(tags[$])));
+
+      wait_state(f, IDLE, 20000, test_name);
+      verify_status(f, IDLE, 0, 0, "after the ABORT");
+      wait_state(c, IDLE, 20000, test_name);
+      foreach (writers[k]) abort_region(writers[k]);
+      foreach (writers[k]) wait_state(writers[k], IDLE, 20000, test_name);
+      end_test();
+    endtask
 
     task finish_run(input int minimum_checks);
       settle_regions("end of run");
