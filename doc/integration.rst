@@ -88,7 +88,9 @@ The controller may otherwise complete and acknowledge requests in any order,
 and may hold ``media_req_ready`` low for any time. It must also accept that
 ``media_ack_ready`` goes low. The block holds an acknowledge of one of its own
 copies while the table bank that it updates is busy. Under full host traffic
-a one-cycle gap at the ingress after 16 cycles of waiting bounds that time.
+a one-cycle gap at the ingress and a kept entry in the bank's update buffer,
+both after 16 cycles of waiting, bound that time (Remapper interface
+specification, section 7.4).
 
 5. Reserved tag window
 ======================

@@ -311,8 +311,11 @@ sets the entry INVALID, returns its pointer to the free list and decrements
 the region's live count. Its table update is formed in a cycle in which stage
 A forms no update of the entry's bank, and every request whose route is
 decided in or after that cycle sees it. Acknowledges wait for that cycle in a
-two-entry queue, with ``media_ack_ready`` low while the queue is full, and
-after 16 cycles of waiting the head gets a one-cycle gap at the ingress. At most 64 copies are outstanding.
+two-entry queue, with ``media_ack_ready`` low while the queue is full. After
+16 cycles of waiting the head gets a one-cycle gap at the ingress and a kept
+entry in its bank's update buffer (section 9.3), so its table update is formed
+within the 8-cycle pipeline bound after the gap under any host traffic. At
+most 64 copies are outstanding.
 
 8. Request outcomes
 ===================
@@ -456,8 +459,10 @@ plain write against a parked region write        plain write leaves first;
                                                  the region's data wins once
                                                  committed
 walker against host lookups                      host lookups take the bank;
-                                                 the walker uses free cycles
-                                                 and a gap after 16 cycles
+                                                 the walker uses free cycles,
+                                                 and after 16 cycles a gap
+                                                 and a kept buffer entry
+                                                 (9.3)
 acknowledge against a lookup                     the lookup sees the update
                                                  if the acknowledge's table
                                                  update is formed before or
@@ -478,6 +483,17 @@ write waits for an egress cycle. With ``media_req_ready`` high, a read
 accepted at edge 0 leaves at edge 7. ``host_req_ready`` is low only during
 reset and initialization, while an update buffer, the write-data store or the
 parking queue lacks room, and for the one-cycle gaps of 9.1.
+
+A side update (copy acknowledge or walker update) that has waited 16 cycles
+keeps one entry of its bank's update buffer, and the ingress counts that
+entry as taken when it admits requests. The walker keeps an entry only once
+a firing of its update has found the buffer without room. The kept entry of
+an acknowledge moves with the head of the queue until the queue holds no
+waiting copy acknowledge. The walker's stays with its bank until the walker
+reads a set of that bank that needs no update or finds work in another bank.
+A period of ``host_req_ready`` low for buffer room, kept entries included,
+ends once the requests already accepted have been looked up and the bank's
+buffer has written the entries they need, within 13 cycles.
 
 10. Registers
 =============

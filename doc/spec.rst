@@ -227,6 +227,11 @@ side update (acknowledge, walker)                  1
 Total, UPDATE_DEPTH                                 4
 ==================================================  =======
 
+Under traffic that keeps a bank's buffer at this limit, the side-update entry
+is taken by the next request admitted. A side update that has waited 16
+cycles therefore has the entry kept for it, as section 9.3 of the Remapper
+interface specification describes.
+
 Traffic that keeps one bank busy in every cycle leaves its buffer no free
 macro cycle, so acceptance slows once the buffer fills with that bank's
 updates. That is a bank
@@ -385,12 +390,14 @@ COMMITTED.
 The walker runs while any region is COMMITTED, FAILED or ABORTING. It visits
 every set, reading both ways in cycles in which no lookup uses the bank, with
 the forwarding of section 3.3. For a LIVE entry of a COMMITTED region it waits
-for a free copy slot, a free A-slot of the bank and a free egress insertion in
-one cycle. In that cycle it writes the entry COPYING and inserts the COPY, so
-every request routed later leaves behind the COPY and finds COPYING. For an
-entry of a FAILED or ABORTING region it writes the entry INVALID, pushes its
-pointer and decrements the live count at once. After 16 cycles of waiting it
-claims an ingress gap.
+for a free copy slot, a free A-slot of the bank with room in its update
+buffer and a free egress insertion in one cycle. In that cycle it writes the
+entry COPYING and inserts the COPY, so every request routed later leaves
+behind the COPY and finds COPYING. For an entry of a FAILED or ABORTING
+region it writes the entry INVALID, pushes its pointer and decrements the
+live count at once. After 16 cycles of waiting it claims an ingress gap, and
+once a firing has found no buffer room also a kept buffer entry (Remapper
+interface specification, section 9.3).
 
 Each of the 64 copy slots holds the bank, set, way, pointer and region of one
 outstanding COPY, whose tag is FF00 plus the slot number. The acknowledge

@@ -169,6 +169,7 @@ module remapper
   logic [BANKS-1:0][63:0]              bank_inject;
   logic [BANKS-1:0]                    side_room;
   logic [BANKS-1:0]                    unreserved_update;
+  logic [BANKS-1:0]                    side_hold;
 
   // Free lists
   logic [PAIRS-1:0]                    pop_valid;
@@ -312,6 +313,7 @@ module remapper
     .a_request            (a_request),
     .park_busy_count      (park_busy_count),
     .side_room            (side_room),
+    .side_hold            (side_hold),
     .gap_request_internal (walker_gap_request | pointer_gap_request),
     .gap_request_replay   (replay_gap_request),
     .gap_issued           (gap_issued),
@@ -572,7 +574,8 @@ module remapper
     .commit_now_valid    (commit_now_valid),
     .commit_now_region   (commit_now_region),
     .gap_request         (walker_gap_request),
-    .gap_issued          (gap_issued)
+    .gap_issued          (gap_issued),
+    .side_hold           (side_hold)
   );
 
   // ---------------------------------------------------------------------------

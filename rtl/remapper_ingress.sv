@@ -46,6 +46,7 @@ module remapper_ingress
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]                    park_busy_count,
   output logic [BANKS-1:0]              side_room,
+  input  logic [BANKS-1:0]              side_hold,
 
   // Gaps for internal work
   input  logic                          gap_request_internal,
@@ -178,14 +179,20 @@ module remapper_ingress
                   + 5'(writes_in_flight[b])
                   + 5'(i_writes[b])
                   + 5'(host_req_ready);
-      bank_ready[b] = unreserved_update[b] ? (reserved[b] <= 5'(UPDATE_DEPTH - 2))
-                                           : (reserved[b] <= 5'(UPDATE_DEPTH - 1));
+      bank_ready[b] = (unreserved_update[b] | side_hold[b]) ? (reserved[b] <= 5'(UPDATE_DEPTH - 2))
+                                                            : (reserved[b] <= 5'(UPDATE_DEPTH - 1));
     end
   end
 
   // Counted without the request in I, since a replay enters only when I is empty
-  assign replay_room = (5'(bank_occupancy[replay_request.bank]) + 5'(writes_in_flight[replay_request.bank])
-                        + 5'd1 + 5'(host_req_ready)) <= 5'(UPDATE_DEPTH);
+  logic [BANKS-1:0] side_kept;
+  logic [4:0]       replay_reserved;
+
+  assign replay_reserved = 5'(bank_occupancy[replay_request.bank]) + 5'(writes_in_flight[replay_request.bank])
+                         + 5'd1 + 5'(host_req_ready);
+  assign replay_room     = (side_hold[replay_request.bank] | side_kept[replay_request.bank])
+                         ? (replay_reserved <= 5'(UPDATE_DEPTH - 1))
+                         : (replay_reserved <= 5'(UPDATE_DEPTH));
   assign replay_take = ~i_valid & replay_valid & ~hole_internal[1] & replay_room & ~initializing;
 
   logic h_region_write;
@@ -217,11 +224,19 @@ module remapper_ingress
   // pins, so that the update port's enables do not wait for these sums.
   // The late terms, this cycle's updates and ready, select among bounds
   // prepared without them.
+  //
+  // A bank that keeps an entry for a starved side update drops the margin at
+  // I when ready is low, as no request can enter I at the next edge. A replay
+  // that could enter I then is held back by the kept entry instead.
   logic             ready_next;
   logic [BANKS-1:0] side_room_next;
+  logic [BANKS-1:0] keep_open;
   logic [BANKS-1:0] settled_le0;
   logic [BANKS-1:0] settled_le1;
   logic [BANKS-1:0] settled_le2;
+  logic [BANKS-1:0] settled_le3;
+
+  assign keep_open = side_hold & {BANKS{~host_req_ready}};
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -232,10 +247,11 @@ module remapper_ingress
       settled_le0[b] = (settled == 5'd0);
       settled_le1[b] = (settled <= 5'd1);
       settled_le2[b] = (settled <= 5'(UPDATE_DEPTH - 2));
+      settled_le3[b] = (settled <= 5'(UPDATE_DEPTH - 1));
       case ({unreserved_update[b], ready_next})
-        2'b00:   side_room_next[b] = settled_le2[b];
-        2'b11:   side_room_next[b] = settled_le0[b];
-        default: side_room_next[b] = settled_le1[b];
+        2'b00:   side_room_next[b] = keep_open[b] ? settled_le3[b] : settled_le2[b];
+        2'b11:   side_room_next[b] = keep_open[b] ? settled_le1[b] : settled_le0[b];
+        default: side_room_next[b] = keep_open[b] ? settled_le2[b] : settled_le1[b];
       endcase
     end
   end
@@ -243,8 +259,10 @@ module remapper_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_room <= '0;
+      side_kept <= '0;
     end else begin
       side_room <= side_room_next;
+      side_kept <= keep_open;
     end
   end
 

@@ -73,7 +73,8 @@ module remapper_walker
   output logic [5:0]                        commit_now_region,
 
   output logic                              gap_request,
-  input  logic                              gap_issued
+  input  logic                              gap_issued,
+  output logic [BANKS-1:0]                  side_hold
 );
 
   // ---------------------------------------------------------------------------
@@ -841,5 +842,44 @@ module remapper_walker
   end
 
   assign gap_request = (walk_wait == 5'(STARVE_LIMIT)) | (ack_wait == 5'(STARVE_LIMIT));
+
+  // A side update that has waited the limit keeps an entry of its bank's
+  // update buffer, since a gap frees the A-slot but no buffer room. The
+  // ingress admits region writes around that entry. The acknowledges queued
+  // behind keep it while the queue stays busy. The walker claims it only
+  // after a firing dropped for want of room, and keeps it over consecutive
+  // sets of the bank that need work.
+  logic ack_starved;
+  logic ack_starved_next;
+  logic walk_short;
+  logic walk_starved;
+  logic walk_starved_next;
+  logic walk_working;
+  logic walk_release;
+
+  assign walk_working = (phase == WALK_DECIDE) | (phase == WALK_FIRE) | (phase == WALK_SETTLE);
+  assign walk_release = (phase == WALK_IDLE)
+                      | ((phase == WALK_SCAN) & check_valid
+                         & ((check_position[2:0] == work_bank) != (|check_attention)));
+
+  assign ack_starved_next  = (ack_starved | (ack_wait == 5'(STARVE_LIMIT)))
+                           & (kept_count != 2'd0) & kept_first.outstanding;
+  assign walk_starved_next = (walk_starved & ~walk_release)
+                           | (walk_working & walk_short & (walk_wait == 5'(STARVE_LIMIT)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || initializing) begin
+      ack_starved  <= 1'b0;
+      walk_short   <= 1'b0;
+      walk_starved <= 1'b0;
+      side_hold    <= '0;
+    end else begin
+      ack_starved  <= ack_starved_next;
+      walk_short   <= walk_working & ~fire & (walk_short | fired);
+      walk_starved <= walk_starved_next;
+      side_hold    <= ({BANKS{ack_starved_next}} & (BANKS'(1) << kept_first.bank))
+                    | ({BANKS{walk_starved_next}} & work_bank_onehot);
+    end
+  end
 
 endmodule
