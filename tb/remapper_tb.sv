@@ -3159,6 +3159,10 @@ module remapper_tb;
     task test_review_three();
       set_pool_base(40'h80_0000_0000);
       directed_media();
+
+      // First in the run, while the walker's scan still stands at set 0, so
+      // that it reaches the aborted region's sets within the traffic
+      review_walker_under_bank_traffic();
       review_same_set_back_to_back();
       review_park_overflow();
       review_drain_own_full_set();
@@ -3176,7 +3180,6 @@ module remapper_tb;
       review_free_beside_full_copy_slots();
       review_abort_parked_under_traffic();
       review_ack_under_bank_traffic();
-      review_walker_under_bank_traffic();
       drain("review three");
       check_regions(0, 16);
       check_counters(0, 1000, 0, "review three");
