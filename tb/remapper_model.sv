@@ -237,6 +237,7 @@ package remapper_model_pkg;
     bit        pointer_issued[64];
     int        commit_at[64];
     int        remaining[64];
+    int        lost[64];
     int        flags_must[64];
     int        flags_may[64];
     int        commit_started[64];
@@ -287,6 +288,7 @@ package remapper_model_pkg;
         pointer_issued[r] = 0;
         commit_at[r]      = -1;
         remaining[r]      = 0;
+        lost[r]           = 0;
         flags_must[r]     = 0;
         flags_may[r]      = 0;
         commit_started[r] = -1;
@@ -448,6 +450,7 @@ package remapper_model_pkg;
       pointer_issued[r] = 0;
       commit_at[r]      = -1;
       remaining[r]      = 0;
+      lost[r]           = 0;
       commit_started[r] = -1;
       commit_begun[r]   = -1;
       fail_expected[r]  = 0;
@@ -655,6 +658,26 @@ package remapper_model_pkg;
         foreach (stale_lines[r][k]) if (entry_region(stale_lines[r][k]) == r) count++;
       end
       return count;
+    endfunction
+
+    // A double-bit error retires a way of the line's set. The entry there is
+    // lost, so its line is read from home and its region no longer waits for
+    // it, but the region's live count may still include it: nothing of an
+    // uncorrectable word may move a count.
+    function void retire_way(bit [39:0] line);
+      if (entries.exists(line)) begin
+        entry_t entry = entries[line];
+        int     r     = entry.region;
+        if (entry.epoch == epoch[r]) begin
+          lost[r]++;
+          if (commit_at[r] >= 0 && remaining[r] > 0) begin
+            remaining[r]--;
+            if (remaining[r] == 0) void'(put_state(r, cycle, M_COMMITTED | M_IDLE));
+          end
+        end
+        forget_entry(line);
+      end
+      set_retired[int'(line_index(line))]++;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1153,6 +1176,7 @@ package remapper_model_pkg;
         pointer_issued[r] = 0;
         commit_at[r]      = -1;
         remaining[r]      = 0;
+        lost[r]           = 0;
         flags_must[r]     = 0;
         flags_may[r]      = 0;
         commit_started[r] = -1;
@@ -1180,7 +1204,7 @@ package remapper_model_pkg;
       int mask;
       register_checks++;
       if (live_entries(r, 0) < low) low = live_entries(r, 0);
-      if (live_entries(r, 1) > high) high = live_entries(r, 1);
+      if (live_entries(r, 1) + lost[r] > high) high = live_entries(r, 1) + lost[r];
       if (r >= num_regions) begin
         check(data == 0, $sformatf("REGION_STATUS of region %0d above NUM_REGIONS reads %h", r, data));
         return;

@@ -2299,6 +2299,9 @@ module remapper_tb;
       case_region_read_behind_parked_write();
       case_replay_overtaken_by_later_write();
       case_side_update_after_h();
+      case_uncorrectable_live_entry();
+      case_uncorrectable_freed_word_abort();
+      case_uncorrectable_freed_word_commit();
       drain("cases");
       check_regions(0, 3);
       check_counters(0, 1000, 0, "cases");
@@ -3173,6 +3176,149 @@ module remapper_tb;
       drain("review three end");
       reg_write(REG_STATUS_CLEAR, 32'h4);
       check_status(1, 0, "review three end");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: uncorrectable table words
+    // -------------------------------------------------------------------------
+
+    // data bit 47 is state bit 0 and data bit 0 is tag bit 0
+    function bit [31:0] state_and_tag_error();
+      return inject_value(code_position(47), code_position(0));
+    endfunction
+
+    task expect_uncorrectable(input int expected, input string what);
+      bit [31:0] count;
+      reg_read(REG_UNCORR_COUNT, count);
+      verify(count == expected, $sformatf("%s: UNCORR_COUNT reads %0d, expected %0d", what, count, expected));
+      reg_write(REG_UNCORR_COUNT, 0);
+    endtask
+
+    task expect_all_idle(input string what);
+      bit [31:0] data;
+      repeat (6) @(posedge pclk);
+      reg_read(REG_STATUS, data);
+      verify(data[1], $sformatf("%s: STATUS reads ALL_IDLE 0", what));
+    endtask
+
+    // A LIVE entry of region 6 is written with state bit 0 inverted, so the
+    // word names no live entry once it is retired. The region must still
+    // return to IDLE when its other three lines are home.
+    task case_uncorrectable_live_entry();
+      bit [39:0] x = line_at(4, 61, 29'h0E1);
+      bit [39:0] lines[$];
+      bit [15:0] writes[$];
+      bit [15:0] w;
+      bit [15:0] r;
+      begin_test("uncorrectable_live_entry");
+      for (int k = 1; k <= 3; k++) lines.push_back(line_at(k, 61, 29'h0E1));
+      foreach (lines[k]) forget_line(lines[k]);
+      forget_line(x);
+      open_region(6);
+      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], 6));
+      wait_all_left(writes, 2000, "region writes");
+
+      reg_write(REG_ECC_INJECT, state_and_tag_error());
+      w = post(HOST_REGION_WRITE, x, 6);
+      wait_left(w, 200, "X");
+      verify(is_shadow(route(w)), $sformatf("X left to %h", route(w)));
+      wait_cycles(20);
+      expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after X's allocation");
+      r = post(HOST_READ, x);
+      wait_left(r, 200, "READ of X");
+      verify(route(r) == x, $sformatf("READ of X left to %h, expected home", route(r)));
+      model.retire_way(x);
+      expect_uncorrectable(1, "after the READ of X");
+      verify_status(6, OPEN, 0, 4, "after X's way was retired");
+
+      commit_region(6);
+      wait_state(6, IDLE, 20000, test_name);
+      verify_status(6, IDLE, 0, 0, "after the copy-back");
+      expect_all_idle("after region 6's copy-back");
+      foreach (lines[k]) begin
+        verify(copy_left_at.exists(lines[k]), $sformatf("line %0d was not copied home", k));
+        read_back(lines[k], token(writes[k]), "line after the copy-back");
+      end
+      verify(!copy_left_at.exists(x), "the retired line X was copied home");
+      read_back(x, model.arch_value(x), "X after the copy-back");
+      end_test();
+    endtask
+
+    // Region 0 writes six lines. Region 5's copy of Z is held, and the free
+    // at its acknowledge writes the INVALID word with state bit 0 inverted, so
+    // the word reads as a LIVE entry of region 0 when a READ of Z retires it.
+    // Region 0 owns all six entries throughout.
+    task retire_freed_word(input bit [39:0] lines[$], input bit [39:0] z, output bit [15:0] writes[$]);
+      bit [39:0] held[$];
+      bit [15:0] w;
+      bit [15:0] r;
+      held.push_back(z);
+      foreach (lines[k]) forget_line(lines[k]);
+      open_region(0);
+      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], 0));
+      wait_all_left(writes, 2000, "region 0 writes");
+      verify_status(0, OPEN, 0, 6, "after region 0's writes");
+
+      open_region(5);
+      w = post(HOST_REGION_WRITE, z, 5);
+      wait_left(w, 200, "Z");
+      commit_copying(5, held);
+      wait_cycles(20);
+      reg_write(REG_ECC_INJECT, state_and_tag_error());
+      media.hold_copies = 0;
+      wait_state(5, IDLE, 20000, test_name);
+      wait_cycles(20);
+      expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after Z's free");
+
+      r = post(HOST_READ, z);
+      wait_left(r, 200, "READ of Z");
+      verify(route(r) == z && seen(r) == token(w), $sformatf("READ of Z left to %h and read %h", route(r), seen(r)));
+      model.retire_way(z);
+      expect_uncorrectable(1, "after the READ of Z");
+      verify_status(0, OPEN, 0, 6, "after Z's way was retired");
+    endtask
+
+    task case_uncorrectable_freed_word_commit();
+      bit [39:0] lines[$];
+      bit [15:0] writes[$];
+      begin_test("uncorrectable_freed_word_commit");
+      for (int k = 0; k < 6; k++) lines.push_back(line_at(k, 64, 29'h0E4));
+      retire_freed_word(lines, line_at(6, 64, 29'h0E4), writes);
+      commit_region(0);
+      wait_state(0, IDLE, 20000, test_name);
+      foreach (lines[k]) begin
+        verify(copy_left_at.exists(lines[k]), $sformatf("line %0d of region 0 was not copied home", k));
+        read_back(lines[k], token(writes[k]), "line after region 0's commit");
+      end
+      end_test();
+    endtask
+
+    // firmware aborts the suspect region and reuses it
+    task case_uncorrectable_freed_word_abort();
+      bit [39:0] aborted[$];
+      bit [39:0] lines[$];
+      bit [15:0] ignored[$];
+      bit [15:0] writes[$];
+      begin_test("uncorrectable_freed_word_abort");
+      for (int k = 0; k < 6; k++) aborted.push_back(line_at(k, 62, 29'h0E2));
+      for (int k = 0; k < 4; k++) lines.push_back(line_at(k, 63, 29'h0E3));
+      retire_freed_word(aborted, line_at(6, 62, 29'h0E2), ignored);
+      abort_region(0);
+      wait_state(0, IDLE, 20000, test_name);
+
+      foreach (lines[k]) forget_line(lines[k]);
+      open_region(0);
+      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], 0));
+      wait_all_left(writes, 2000, "region 0 writes after the ABORT");
+      commit_region(0);
+      wait_state(0, IDLE, 20000, test_name);
+      wait_cycles(200);
+      foreach (aborted[k]) begin
+        verify(!copy_left_at.exists(aborted[k]), $sformatf("aborted line %0d was copied home", k));
+        read_back(aborted[k], model.arch_value(aborted[k]), "aborted line after the second commit");
+      end
+      foreach (lines[k]) read_back(lines[k], token(writes[k]), "line after the second commit");
+      end_test();
     endtask
 
     // -------------------------------------------------------------------------
