@@ -220,7 +220,6 @@ module remapper
   logic [5:0]                          settle_region;
   logic                                count_valid;
   logic [5:0]                          count_region;
-  logic                                count_up;
   logic                                fail_valid;
   logic [5:0]                          fail_region;
   logic [2:0]                          fail_cause;
@@ -228,6 +227,7 @@ module remapper
   logic [5:0]                          ack_free_region;
   logic                                walker_free_valid;
   logic [5:0]                          walker_free_region;
+  logic [MAX_REGIONS-1:0]              swept_vector;
   logic                                ack_pointer_valid;
   logic                                count_discard;
   logic                                count_drop;
@@ -478,7 +478,6 @@ module remapper
     .settle_region       (settle_region),
     .count_valid         (count_valid),
     .count_region        (count_region),
-    .count_up            (count_up),
     .fail_valid          (fail_valid),
     .fail_region         (fail_region),
     .fail_cause          (fail_cause),
@@ -558,6 +557,7 @@ module remapper
     .ack_free_region     (ack_free_region),
     .walker_free_valid   (walker_free_valid),
     .walker_free_region  (walker_free_region),
+    .swept_vector        (swept_vector),
     .count_uncorrectable (walker_uncorrectable),
     .count_stray         (count_stray),
     .free_valid          (free_valid),
@@ -606,7 +606,6 @@ module remapper
     .settle_region        (settle_region),
     .count_valid          (count_valid),
     .count_region         (count_region),
-    .count_up             (count_up),
     .fail_valid           (fail_valid),
     .fail_region          (fail_region),
     .fail_cause           (fail_cause),
@@ -614,6 +613,7 @@ module remapper
     .ack_free_region      (ack_free_region),
     .walker_free_valid    (walker_free_valid),
     .walker_free_region   (walker_free_region),
+    .swept_vector         (swept_vector),
     .release_fail_valid   (release_fail_valid),
     .release_fail_region  (release_fail_region),
     .release_abort_valid  (release_abort_valid),

@@ -66,7 +66,6 @@ module remapper_decide
   output logic [5:0]                        settle_region,
   output logic                              count_valid,
   output logic [5:0]                        count_region,
-  output logic                              count_up,
   output logic                              fail_valid,
   output logic [5:0]                        fail_region,
   output logic [2:0]                        fail_cause,
@@ -100,8 +99,6 @@ module remapper_decide
   logic [PAIRS-1:0]      a_pop;
   logic [1:0]            a_corrected;
   logic [1:0]            a_uncorrectable;
-  logic                  a_retire;
-  logic [5:0]            a_retire_region;
   logic [2:0]            a_fail_cause;
 
   // ---------------------------------------------------------------------------
@@ -111,13 +108,10 @@ module remapper_decide
   entry_t [WAYS-1:0]     fixed_entry;
   logic [WAYS-1:0]       single_now;
   logic [WAYS-1:0]       double_now;
-  logic [WAYS-1:0]       raw_live;
-  logic [WAYS-1:0][5:0]  raw_region;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_correct
     /* verilator lint_off UNUSEDSIGNAL */
     logic [56:0] data;
-    logic [56:0] raw_data;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        single_error;
     logic        double_error;
@@ -133,11 +127,6 @@ module remapper_decide
     assign single_now[w]  = c_error[w] & single_error;
     assign double_now[w]  = c_error[w] & double_error;
     assign fixed_entry[w] = single_now[w] ? entry_t'(data[48:0]) : c_entry[w];
-
-    // Owner named by an uncorrectable word, used only to return its count
-    assign raw_data       = code_data(c_code[w]);
-    assign raw_live[w]    = (raw_data[48:47] == ENTRY_LIVE);
-    assign raw_region[w]  = raw_data[46:41];
   end
 
   // ---------------------------------------------------------------------------
@@ -396,8 +385,6 @@ module remapper_decide
   // Write-back of corrected and retired ways
   logic [WAYS-1:0]       writeback_mask;
   entry_t [WAYS-1:0]     writeback_entry;
-  logic                  retire;
-  logic [5:0]            retire_owner;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -409,9 +396,6 @@ module remapper_decide
       end
     end
   end
-
-  assign retire       = ~c_request.drop & ((double_left[0] & raw_live[0]) | (double_left[1] & raw_live[1]));
-  assign retire_owner = (double_left[0] & raw_live[0]) ? raw_region[0] : raw_region[1];
 
   // ---------------------------------------------------------------------------
   // Stage A registers
@@ -473,8 +457,6 @@ module remapper_decide
     a_entry         <= writeback_entry;
     a_corrected     <= {1'b0, writeback_mask[0] & single_left[0]} + {1'b0, writeback_mask[1] & single_left[1]};
     a_uncorrectable <= {1'b0, writeback_mask[0] & double_left[0]} + {1'b0, writeback_mask[1] & double_left[1]};
-    a_retire        <= retire;
-    a_retire_region <= retire_owner;
     a_fail_cause    <= cause;
     a_write_forced  <= (c_request.kind == HOST_REGION_WRITE[1:0]);
     a_pair_onehot   <= c_pair_onehot;
@@ -571,10 +553,9 @@ module remapper_decide
   assign settle_valid  = a_settle;
   assign settle_region = a_request.region;
 
-  // Live count: up for an allocation, down for a retired LIVE way
-  assign count_valid  = a_allocate | (a_request.valid & a_retire & writeback_ok);
-  assign count_region = a_allocate ? a_request.region : a_retire_region;
-  assign count_up     = a_allocate;
+  // A retired way leaves every live count as it is, since its fields are lost
+  assign count_valid  = a_allocate;
+  assign count_region = a_request.region;
   assign fail_valid   = a_fail_valid;
   assign fail_region  = a_request.region;
   assign fail_cause   = a_fail_cause;

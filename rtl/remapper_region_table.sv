@@ -29,7 +29,6 @@ module remapper_region_table
   input  logic [5:0]              settle_region,
   input  logic                    count_valid,
   input  logic [5:0]              count_region,
-  input  logic                    count_up,
   input  logic                    fail_valid,
   input  logic [5:0]              fail_region,
   input  logic [2:0]              fail_cause,
@@ -39,6 +38,11 @@ module remapper_region_table
   input  logic [5:0]              ack_free_region,
   input  logic                    walker_free_valid,
   input  logic [5:0]              walker_free_region,
+
+  // Regions that a whole walker pass found without an entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [MAX_REGIONS-1:0]  swept_vector,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Regions that left OPEN or DRAIN for FAILED or ABORTING
   output logic                    release_fail_valid,
@@ -339,9 +343,8 @@ module remapper_region_table
   // Live and in-flight counts
   // ---------------------------------------------------------------------------
 
-  // One change from stage A and one for a freed entry, applied row by row in
-  // the rows below. A retired way gives back its count only while the count
-  // is above zero.
+  // An allocation from stage A and a freed entry, applied row by row in the
+  // rows below
   logic       side_free_valid;
   logic [5:0] side_free_region;
 
@@ -372,20 +375,27 @@ module remapper_region_table
     logic [5:0]  row_in_flight;
     logic [12:0] live_up;
     logic [12:0] live_down;
-    logic [12:0] live_down_two;
     logic        opened;
     logic        aborted;
     logic        committed;
-    logic        stage_row;
+    logic        emptied;
+    logic        finished;
     logic        up;
-    logic        down_stage;
-    logic        down_side;
+    logic        down;
     logic        stamped;
     logic        settled;
 
     assign opened    = do_open & command_rows[r];
     assign aborted   = do_abort & command_rows[r];
     assign committed = do_commit & command_rows[r];
+
+    // Back to IDLE on a zero count, or after a whole pass of the walker has
+    // found no entry of the region. The count alone cannot tell, because an
+    // entry lost to a retired way stays counted.
+    assign emptied  = (row_live == 13'd0) | swept_vector[r];
+    assign finished = emptied
+                    & ((row_state == REGION_COMMITTED)
+                       | ((row_state == REGION_ABORTING) & (row_in_flight == 6'd0) & ~(arriving_valid & stamp_rows[r])));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -411,33 +421,26 @@ module remapper_region_table
         row_state <= REGION_PTR;
       end else if (commit_now_valid && commit_rows[r]) begin
         row_state <= REGION_COMMITTED;
-      end else if (row_state == REGION_COMMITTED && row_live == 13'd0) begin
-        row_state <= REGION_IDLE;
-      end else if (row_state == REGION_ABORTING && row_live == 13'd0 && row_in_flight == 6'd0
-                   && !(arriving_valid && stamp_rows[r])) begin
+      end else if (finished) begin
         row_state <= REGION_IDLE;
       end
     end
 
     // The candidates depend on the count alone and settle while the events
     // arrive, so plain adders serve.
-    assign live_up       = row_live + 13'd1;
-    assign live_down     = row_live - 13'd1;
-    assign live_down_two = row_live - 13'd2;
+    assign live_up   = row_live + 13'd1;
+    assign live_down = row_live - 13'd1;
 
-    assign stage_row  = count_valid & count_rows[r];
-    assign up         = stage_row & count_up;
-    assign down_stage = stage_row & ~count_up & (row_live != 13'd0);
-    assign down_side  = side_free_valid & side_rows[r];
+    // The count never falls below zero
+    assign up   = count_valid & count_rows[r];
+    assign down = side_free_valid & side_rows[r] & (row_live != 13'd0);
 
     always_ff @(posedge clk) begin
-      if (!rst_n || opened) begin
+      if (!rst_n || opened || finished) begin
         row_live <= '0;
-      end else if (up && !down_side) begin
+      end else if (up && !down) begin
         row_live <= live_up;
-      end else if (down_stage && down_side) begin
-        row_live <= live_down_two;
-      end else if (down_stage || (down_side && !up)) begin
+      end else if (down && !up) begin
         row_live <= live_down;
       end
     end

@@ -54,6 +54,7 @@ module remapper_walker
   output logic [5:0]                        ack_free_region,
   output logic                              walker_free_valid,
   output logic [5:0]                        walker_free_region,
+  output logic [MAX_REGIONS-1:0]            swept_vector,
   output logic                              count_uncorrectable,
   output logic                              count_stray,
 
@@ -441,23 +442,26 @@ module remapper_walker
     assign data_error[w] = ~data_merged.valid[w] & (data_syndrome[w] != 7'd0);
   end
 
-  // A set is looked at closely when a way has an error or is LIVE in a region
-  // being walked. The check uses the stage registers alone. An update of the
-  // same cycle that it misses is caught by the next pass, and a set stopped
-  // for nothing costs only a few cycles.
+  // A set is looked at closely when a way has an error or holds an entry of a
+  // region being walked, and so is the last set of every pass. The check uses
+  // the stage registers alone. An update of the same cycle that it misses is
+  // caught by the next pass, and a set stopped for nothing costs only a few
+  // cycles.
   logic [WAYS-1:0]       check_attention;
+  logic                  check_last;
   logic                  found;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_check
     logic [5:0] region;
-    logic       live;
+    logic       occupied;
 
     assign region             = check_view.entry[w].region;
-    assign live               = (check_view.entry[w].state == ENTRY_LIVE);
-    assign check_attention[w] = check_error[w] | (live & (committed_vector[region] | freeing_vector[region]));
+    assign occupied           = (check_view.entry[w].state == ENTRY_LIVE) | (check_view.entry[w].state == ENTRY_COPYING);
+    assign check_attention[w] = check_error[w] | (occupied & (committed_vector[region] | freeing_vector[region]));
   end
 
-  assign found = (phase == WALK_SCAN) & check_valid & (|check_attention);
+  assign check_last = (check_position == 11'h7FF);
+  assign found      = (phase == WALK_SCAN) & check_valid & ((|check_attention) | check_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n || initializing || phase != WALK_SCAN || !walker_active || found) begin
@@ -517,13 +521,10 @@ module remapper_walker
   // Corrected view
   entry_t [WAYS-1:0]     fixed_entry;
   logic [WAYS-1:0]       double_error;
-  logic [WAYS-1:0]       raw_live;
-  logic [WAYS-1:0][5:0]  raw_region;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_correct
     /* verilator lint_off UNUSEDSIGNAL */
     logic [56:0] data;
-    logic [56:0] raw_data;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        single_error;
     logic        uncorrectable;
@@ -538,9 +539,6 @@ module remapper_walker
 
     assign fixed_entry[w]  = (view_error[w] & single_error) ? entry_t'(data[48:0]) : view.entry[w];
     assign double_error[w] = view_error[w] & uncorrectable;
-    assign raw_data        = code_data(view_code[w]);
-    assign raw_live[w]     = (raw_data[48:47] == ENTRY_LIVE);
-    assign raw_region[w]   = raw_data[46:41];
   end
 
   // Action on the first way that needs one
@@ -550,9 +548,7 @@ module remapper_walker
   logic                  action_way;
   logic [1:0]            action;
 
-  // A word that cannot be corrected is retired here only when it claims an
-  // entry of a region being walked, which would otherwise never finish. Any
-  // other such word is left to the lookups.
+  // A word that cannot be corrected is retired whatever its fields say
   logic [WAYS-1:0]       needs_retire;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_action
@@ -560,9 +556,7 @@ module remapper_walker
     assign live            = ~double_error[w] & (fixed_entry[w].state == ENTRY_LIVE);
     assign needs_copy[w]   = live & committed_vector[fixed_entry[w].region];
     assign needs_free[w]   = live & freeing_vector[fixed_entry[w].region];
-    assign needs_retire[w] = double_error[w]
-                           & raw_live[w]
-                           & (committed_vector[raw_region[w]] | freeing_vector[raw_region[w]]);
+    assign needs_retire[w] = double_error[w];
     assign needs_action[w] = needs_copy[w] | needs_free[w] | needs_retire[w];
   end
 
@@ -582,7 +576,6 @@ module remapper_walker
   logic [1:0]            intent_action;
   logic                  intent_way;
   entry_t                intent_entry;
-  logic [5:0]            intent_raw_region;
 
   // Firing. The update is chosen a cycle ahead, so that no lookup waits for
   // the walker's arbitration. A request in C of the same bank may take the
@@ -695,10 +688,9 @@ module remapper_walker
 
   always_ff @(posedge clk) begin
     if (phase == WALK_DECIDE) begin
-      intent_action     <= action;
-      intent_way        <= action_way;
-      intent_entry      <= fixed_entry[action_way];
-      intent_raw_region <= raw_region[action_way];
+      intent_action <= action;
+      intent_way    <= action_way;
+      intent_entry  <= fixed_entry[action_way];
     end
   end
 
@@ -747,8 +739,8 @@ module remapper_walker
   assign copy_tag    = {TAG_WINDOW, TAG_KIND_COPY, fired_slot};
   assign copy_data   = {24'd0, copy_shadow_high, copy_shadow_low[11:0]};
 
-  assign walker_free_valid   = fire & ((intent_action == ACTION_FREE) | (intent_action == ACTION_RETIRE));
-  assign walker_free_region  = (intent_action == ACTION_RETIRE) ? intent_raw_region : intent_entry.region;
+  assign walker_free_valid   = fire & (intent_action == ACTION_FREE);
+  assign walker_free_region  = intent_entry.region;
   assign count_uncorrectable = fire & (intent_action == ACTION_RETIRE);
 
   // Free lists take the pointer of a copied or freed entry
@@ -820,6 +812,51 @@ module remapper_walker
     assign copy_pointer[c] = pointer;
     assign copy_owner[c]   = owner;
   end
+
+  // ---------------------------------------------------------------------------
+  // Passes
+  // ---------------------------------------------------------------------------
+
+  // A pass ends as the walker leaves the last set for the scan, and the next
+  // one reads every set again. A region walked through a whole pass in which
+  // no set held an entry of it owns no entry, even if lost entries keep its
+  // live count above zero. A copy whose COPYING way was retired is not in the
+  // table, so a pass counts only once every copy outstanding at its start has
+  // been acknowledged.
+  logic [MAX_REGIONS-1:0] walked;
+  logic [MAX_REGIONS-1:0] seen;
+  logic [MAX_REGIONS-1:0] unseen;
+  logic [COPY_SLOTS-1:0]  copy_old;
+  logic                   last_decided;
+  logic                   pass_end;
+
+  assign walked = committed_vector | freeing_vector;
+
+  always_comb begin
+    seen = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (phase == WALK_DECIDE && !double_error[w]
+          && (fixed_entry[w].state == ENTRY_LIVE || fixed_entry[w].state == ENTRY_COPYING)) begin
+        seen[fixed_entry[w].region] = 1'b1;
+      end
+    end
+  end
+
+  assign pass_end = last_decided & (phase == WALK_SCAN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || initializing) begin
+      last_decided <= 1'b0;
+      unseen       <= '0;
+      copy_old     <= '0;
+    end else begin
+      last_decided <= (phase == WALK_DECIDE) & (work_position == 11'h7FF);
+      unseen       <= (pass_end ? walked : unseen & ~seen) & walked & {MAX_REGIONS{walker_active}};
+      copy_old     <= (pass_end ? copy_busy : copy_old) & copy_busy;
+    end
+  end
+
+  assign swept_vector = (pass_end & walker_active & ~(|copy_old)) ? unseen : '0;
 
   // ---------------------------------------------------------------------------
   // Starvation
