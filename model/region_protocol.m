@@ -18,6 +18,7 @@ const
   MEDIA_DEPTH  : 3;
   HOST_BUDGET  : 3;
   OPEN_BUDGET  : 2;
+  RETIRE_BUDGET : 1;
 
 -- Rule choices. The values below are the ones the model passes with, and the
 -- flow flips each one to show the failure that it prevents.
@@ -25,6 +26,7 @@ const
   PARK_BEHIND_OWN_ONLY : true;
   HOLD_REPLAY_IN_QUEUE : true;
   ABORT_WAITS_INFLIGHT : true;
+  PASS_WAITS_OLD_COPIES : true;
 
   PHYS_LINES   : LINES + POINTERS + 1 + REGIONS;
   DISCARD_LINE : LINES + POINTERS;
@@ -40,7 +42,7 @@ type
   Epoch    : 0..OPEN_BUDGET;
 
   RegionState : enum { IDLE, OPEN, DRAIN, PTR, COMMITTED, FAILED, ABORTING };
-  EntryState  : enum { INVALID, LIVE, COPYING };
+  EntryState  : enum { INVALID, LIVE, COPYING, RETIRED };
   HostOp      : enum { READ, WRITE, REGION_READ, REGION_WRITE };
   MediaOp     : enum { M_READ, M_WRITE, M_COPY, M_PTR };
   Outcome     : enum { GO, PARK, FAIL_CONFLICT, FAIL_OVERFLOW };
@@ -104,6 +106,10 @@ var
   lastShadow  : array [Region] of array [Line] of Seq;
   accepted    : Seq;
   opensLeft   : 0..OPEN_BUDGET;
+  retiresLeft : 0..RETIRE_BUDGET;
+  lost        : array [Line] of boolean;
+  unseen      : array [Region] of boolean;
+  copyOld     : array [Slot] of boolean;
 
 -- ---------------------------------------------------------------------------
 -- Queues
@@ -238,10 +244,20 @@ begin
        | (region[writer].state = OPEN & s = DRAIN);
 end;
 
+function Holds(w : Way) : boolean;
+begin
+  return table[w].state = LIVE | table[w].state = COPYING;
+end;
+
+function Walked(r : Region) : boolean;
+begin
+  return region[r].state = COMMITTED | region[r].state = FAILED | region[r].state = ABORTING;
+end;
+
 function FindEntry(x : Line) : 0..WAYS;
 begin
   for w : Way do
-    if table[w].state != INVALID then
+    if Holds(w) then
       if table[w].line = x then
         return w;
       end;
@@ -286,6 +302,11 @@ begin
     case FAILED, ABORTING:
       checked := false;
     end;
+  end;
+
+  -- a line whose entry was lost reads its home line
+  if lost[req.line] then
+    checked := false;
   end;
 
   if req.op = WRITE then
@@ -347,7 +368,7 @@ begin
   for v : Way do
     if table[v].state = INVALID then
       anyFree := true;
-    elsif Waitable(v, r) then
+    elsif table[v].state != RETIRED & Waitable(v, r) then
       anyWait := true;
     end;
   end;
@@ -397,6 +418,7 @@ begin
       if w = WAYS then
         w := (table[0].state = INVALID ? 0 : 1);
         assert table[w].state = INVALID "no free way";
+        assert !unseen[r] "entry allocated for a region under a walker pass";
         table[w].state := LIVE;
         table[w].line := req.line;
         table[w].owner := r;
@@ -465,6 +487,16 @@ begin
   end;
   accepted := 0;
   opensLeft := OPEN_BUDGET;
+  retiresLeft := RETIRE_BUDGET;
+  for x : Line do
+    lost[x] := false;
+  end;
+  for r : Region do
+    unseen[r] := false;
+  end;
+  for s : Slot do
+    copyOld[s] := false;
+  end;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -635,6 +667,7 @@ ruleset r : Region do
   ==>
   begin
     region[r].state := IDLE;
+    unseen[r] := false;
   end;
 
   rule "abort complete"
@@ -643,6 +676,32 @@ ruleset r : Region do
   ==>
   begin
     region[r].state := IDLE;
+    unseen[r] := false;
+  end;
+end;
+
+-- A walker pass reads every set in turn. No entry is allocated for a region
+-- once it is walked (checked at the allocation), so a pass that finds no
+-- entry of a region is taken as one step at its end, and any entry that the
+-- walker acts on during the pass marks its region. The next pass starts at
+-- once.
+rule "walker pass ends"
+  exists r : Region do Walked(r) end
+==>
+begin
+  for r : Region do
+    if unseen[r]
+       & (!PASS_WAITS_OLD_COPIES | forall s : Slot do !copyOld[s] end)
+       & forall w : Way do !(Holds(w) & table[w].owner = r) end
+       & (region[r].state = COMMITTED
+          | (region[r].state = ABORTING & (region[r].inflight = 0 | !ABORT_WAITS_INFLIGHT))) then
+      region[r].state := IDLE;
+      region[r].live := 0;
+    end;
+    unseen[r] := Walked(r);
+  end;
+  for s : Slot do
+    copyOld[s] := !isundefined(copyWay[s]);
   end;
 end;
 
@@ -657,8 +716,10 @@ ruleset w : Way; s : Slot do
   ==>
   var m : MediaRequest;
   begin
+    unseen[table[w].owner] := false;
     table[w].state := COPYING;
     copyWay[s] := w;
+    copyOld[s] := false;
     m.op := M_COPY;
     m.addr := table[w].line;
     m.source := LINES + table[w].ptr;
@@ -675,7 +736,26 @@ ruleset w : Way do
     & (region[table[w].owner].state = FAILED | region[table[w].owner].state = ABORTING)
   ==>
   begin
+    unseen[table[w].owner] := false;
     FreeEntry(w);
+  end;
+end;
+
+-- A double-bit error retires the way with no change of any count. The entry
+-- of a LIVE way is lost and its line reads its home line. A COPYING way's
+-- copy is still outstanding and completes from its slot. The error strikes
+-- only while no write is parked, because a write parked on the lost entry
+-- is never released.
+ruleset w : Way do
+  rule "double-bit error retires a way"
+    retiresLeft > 0 & Holds(w) & parkCount = 0
+  ==>
+  begin
+    retiresLeft := retiresLeft - 1;
+    if table[w].state = LIVE then
+      lost[table[w].line] := true;
+    end;
+    table[w].state := RETIRED;
   end;
 end;
 
@@ -725,11 +805,12 @@ begin
     error "copy acknowledge for a free slot";
   end;
   w := copyWay[s];
-  if table[w].state != COPYING then
+  if table[w].state != COPYING & table[w].state != RETIRED then
     error "copy acknowledge for an entry that is not COPYING";
   end;
   assert LINES + table[w].ptr = shadow "copy acknowledge for another shadow line";
   undefine copyWay[s];
+  copyOld[s] := false;
   FreeEntry(w);
 end;
 
@@ -793,7 +874,9 @@ rule "quiescent"
 ==>
 begin
   for x : Line do
-    assert memory[x] = logical[x] "home line lost a committed write";
+    if !lost[x] then
+      assert memory[x] = logical[x] "home line lost a committed write";
+    end;
   end;
 end;
 
@@ -819,19 +902,19 @@ invariant "free list complete"
 
 invariant "one entry per line"
   forall v : Way do forall w : Way do
-    (v != w & table[v].state != INVALID & table[w].state != INVALID)
-    -> table[v].line != table[w].line
+    (v != w & Holds(v) & Holds(w)) -> table[v].line != table[w].line
   end end;
 
+-- A lost entry stays counted, so the count covers the entries
 invariant "live count"
   forall r : Region do
-    region[r].live = (table[0].state != INVALID & table[0].owner = r ? 1 : 0)
-                   + (table[1].state != INVALID & table[1].owner = r ? 1 : 0)
+    region[r].live >= (Holds(0) & table[0].owner = r ? 1 : 0)
+                    + (Holds(1) & table[1].owner = r ? 1 : 0)
   end;
 
 invariant "IDLE region holds no entry"
   forall w : Way do
-    table[w].state != INVALID -> region[table[w].owner].state != IDLE
+    Holds(w) -> region[table[w].owner].state != IDLE
   end;
 
 invariant "PTR_WRITE only for a region in PTR"
