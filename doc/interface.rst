@@ -168,10 +168,13 @@ bit j, for j = 0 to 5, is stored at position 2^j and is the even parity of all
 positions whose number has bit j set. Code-word bit 0 is the even parity of
 positions 1 to 63. Macro bit k holds code-word position k for k = 1 to 63 and
 the overall parity bit at macro bit 0. An all-zero word is a valid INVALID
-entry.
+entry, and every freed entry is written as the all-zero word. The fields of
+an INVALID or RETIRED word are never used.
 
 A RETIRED way has had an uncorrectable error. It is never matched and never
-allocated until the next initialization.
+allocated until the next initialization, except a COPYING way whose copy was
+outstanding when it was retired, which the copy's acknowledge writes INVALID
+(section 8.4).
 
 3.3 Shadow pool
 ---------------
@@ -276,11 +279,12 @@ DRAIN       PTR          no write of the region stamped open remains in the
                          pipeline, the parking queue or ahead of the egress;
                          the PTR_WRITE is queued
 PTR         COMMITTED    the PTR_WRITE's acknowledge is taken
-COMMITTED   IDLE         every line copied home and acknowledged
+COMMITTED   IDLE         every line copied home and acknowledged or lost
+                         (8.4)
 OPEN        ABORTING     APB ABORT
 FAILED      ABORTING     APB ABORT
-ABORTING    IDLE         every entry freed and no write stamped open in
-                         flight
+ABORTING    IDLE         every entry freed or lost (8.4) and no write
+                         stamped open in flight
 ==========  ===========  =================================================
 
 A region write is stamped open when it is accepted while its region is OPEN.
@@ -313,6 +317,14 @@ A forms no update of the entry's bank, and every request whose route is
 decided in or after that cycle sees it. Acknowledges wait for that cycle in a
 two-entry queue, with ``media_ack_ready`` low while the queue is full, and
 after 16 cycles of waiting the head gets a one-cycle gap at the ingress. At most 64 copies are outstanding.
+
+The region and pointer of a copy are held in its copy slot, and its
+acknowledge acts on them, also where the way has since been retired. The
+walker corrects a single-bit error in an entry that it marks COPYING or
+frees, so the COPYING mark, the returned pointer and the lowered count are
+those of the corrected entry. These corrections are not counted in
+CORRECTED_COUNT, and a single-bit error in any other entry is left to the
+lookups. An uncorrectable way that the walker reads is retired as in 8.4.
 
 8. Request outcomes
 ===================
@@ -411,12 +423,24 @@ double-bit error makes the way RETIRED, which is written back the same way,
 and UNCORR_COUNT increments. A read meeting it treats the way as not
 matching, and a way already RETIRED is no longer an uncorrectable way.
 
-The entry of a retired way is lost. Its line is read from home from then on
-and its shadow line is never granted again. The owning region cannot be known
-for certain. Where the raw word's state is LIVE or COPYING, the live count of
-the region that the raw word names is lowered by one if it is above zero, so
-that the region can still return to IDLE in the usual case of an error outside
-the region field. Firmware learns of the loss from UNCORR_COUNT and must treat
+The walker also retires every uncorrectable way that it reads, whether or
+not a lookup has met it, and UNCORR_COUNT increments.
+
+The entry of a retired way is lost. Its line is read from home from then on,
+and the shadow line of a lost LIVE entry is never granted again. No field of
+an uncorrectable word is used, so a retirement changes no live count, region
+state or line. A COPYING way retired while its copy is outstanding loses
+nothing, because the copy completes as in 7.4. A live count never falls below
+zero.
+
+A lost entry stays in its region's live count. A COMMITTED or ABORTING region
+therefore also returns to IDLE, with its live count cleared, once a whole
+walker pass has found no entry of it and every copy outstanding at the start
+of that pass has been acknowledged. A pass reads all 2,048 sets in turn and
+takes at least 2,048 cycles, and only a pass begun while the region was
+already COMMITTED, FAILED or ABORTING counts. An ABORTING region still waits
+for its writes stamped open in flight. A region never returns to IDLE while
+it owns an entry. Firmware learns of a loss from UNCORR_COUNT and must treat
 the regions in flight as suspect.
 
 9. Ordering and throughput
@@ -510,7 +534,7 @@ Offset  Name             Type  Domain  Description
                                        second
 0x030   DISCARD_COUNT    WC    main    region writes sent to the discard line
 0x034   DROP_COUNT       WC    main    dropped host requests
-0x038   CORRECTED_COUNT  WC    main    single-bit errors corrected
+0x038   CORRECTED_COUNT  WC    main    single-bit errors corrected by lookups
 0x03C   UNCORR_COUNT     WC    main    ways retired by double-bit errors
 0x040   STRAY_ACK_COUNT  WC    main    acknowledges in the window matching
                                        nothing outstanding
@@ -579,7 +603,8 @@ Bits     Field
          or a REGION_READ met its own parked write
 [6]      ERR_ECC: an open write met an uncorrectable way
 [7]      COMMIT_FAILED: the region failed in DRAIN
-[28:16]  live count: entries that the region owns
+[28:16]  live count: entries allocated to the region and not yet freed,
+         lost entries included (8.4)
 =======  =================================================================
 
 11. Resets

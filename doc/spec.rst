@@ -398,6 +398,21 @@ writes the entry INVALID as a side update, pushes the pointer, decrements the
 live count and frees the slot. A COMMITTED region goes to IDLE when its live
 count is zero and none of its copies is outstanding.
 
+A retired way's lost entry stays counted (Remapper interface specification,
+section 8.4), so the walker also ends COMMITTED and ABORTING regions by its
+passes. A set that holds a LIVE or COPYING entry of a walked region or a way
+with an error stops the scan, and so does the last set of every pass. Each
+region walked at the start of a pass has a bit (``unseen``) that any entry of
+the region, decided on after correction, clears. Each copy slot outstanding
+at the start has one too (``copy_old``), cleared as the slot is freed. When
+the walker leaves the last set, the regions whose bit is still set are
+reported to the region table (``swept_vector``) if no ``copy_old`` bit is
+set, and a COMMITTED or ABORTING region among them goes to IDLE with its count
+cleared. An ABORTING region still waits for its writes in flight. No entry is
+allocated to a walked region, so a region found empty by a whole pass stays
+empty. The copy slots cover a COPYING way retired while its copy is
+outstanding, which the scan cannot find.
+
 6.4 Initialization
 ------------------
 
@@ -818,7 +833,7 @@ the APB handshake idle during the APB reset (DR-20). Any later RTL change
 needs a reason from a report, a review or a failing test, and is listed in
 this section with that reason.
 
-Two changes have been made since the freeze. The park queue's replay request
+Three changes have been made since the freeze. The park queue's replay request
 drives its valid, replay, drop and kind fields as constants. They had been
 flip-flops without a reset that load the same constant on every replay, so
 synthesis removed them, and the sign-off comparison of run R8's netlist
@@ -837,6 +852,17 @@ command's write data, which had never been written, through gates that the
 command's valid does not mask. The function is unchanged, since the fields
 are read only with the command's valid; the reset takes 45 flip-flops of
 the bridge from the unknown state to zero.
+
+The third change stops the live counts from following the fields of an
+uncorrectable word. A retirement lowered the count of the region that the
+raw word named, where its state field read LIVE, so a freed word hit in its
+state bit took a count from a region that still owned its entries, which
+then left COMMITTED or ABORTING with an entry in the table, and a LIVE entry
+hit in its state bits left its region COMMITTED for ever. Failing bench
+cases showed both. A retirement now changes no count, a count never falls
+below zero, and the walker's passes end a region whose count a lost entry
+holds above zero (section 6.3). The change adds 97 flip-flops (32 of them
+per region, 64 per copy slot) and removes 13.
 
 The floorplan fixes the outline below at the freeze, together with the macro
 placement and the pin sides of section 10.

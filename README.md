@@ -140,7 +140,7 @@ Closed:
   design review with DR-1 to DR-20 (doc/design_review.rst), integration notes.
 - Murphi models of the region protocol and the lookup pipeline (`make model`,
   model/README.rst); each counterexample is a directed test.
-- Full-size RTL (NUM_REGIONS = 32), frozen at commit ed4a347 with two changes
+- Full-size RTL (NUM_REGIONS = 32), frozen at commit ed4a347 with three changes
   since (doc/spec.rst section 14), and the self-checking testbench with its
   reference model; bench, coverage and all 50 mutants pass, coverage is
   part of CI.
@@ -286,9 +286,12 @@ Open (listed in signoff/pending where `signoff` judges them):
   46,201 violations but not its time (52 min 43 s against 49 min 35 s);
   the later passes were not run. Any such change reruns every stage from
   the global route.
-- A double-bit error in a LIVE entry of a region whose ID the error hit can
-  leave that region's live count above zero, so the region would not return
-  to IDLE (Remapper interface specification, section 8.4).
+- A region write parked on an entry that a double-bit error then retires is
+  not looked up again until another entry of its set is freed or its region
+  leaves OPEN and DRAIN, so a region in DRAIN can wait for it for ever. The
+  region protocol model shows this deadlock when an error may strike while a
+  write is parked, and checks the rest of the protocol with errors only
+  while none is (model/README.rst).
 
 ## Use
 
