@@ -865,16 +865,32 @@ command's valid does not mask. The function is unchanged, since the fields
 are read only with the command's valid; the reset takes 45 flip-flops of
 the bridge from the unknown state to zero.
 
-The third change stops the live counts from following the fields of an
-uncorrectable word. A retirement lowered the count of the region that the
-raw word named, where its state field read LIVE, so a freed word hit in its
-state bit took a count from a region that still owned its entries, which
-then left COMMITTED or ABORTING with an entry in the table, and a LIVE entry
-hit in its state bits left its region COMMITTED for ever. Failing bench
-cases showed both. A retirement now changes no count, a count never falls
-below zero, and the walker's passes end a region whose count a lost entry
-holds above zero (section 6.3). The change adds 97 flip-flops (32 of them
-per region, 64 per copy slot) and removes 13.
+The third change repairs three defects, each shown by a failing bench case.
+
+- Side updates. A copy acknowledge or a walker update waits for room in its
+  bank's update buffer, which region writes kept full, since the 16-cycle
+  gap frees the A-slot but no buffer room. An acknowledge waited 562 cycles
+  under back-to-back region writes of its bank. A side update that has
+  waited 16 cycles now keeps one entry of its bank's buffer, which the
+  ingress counts as taken (Remapper interface specification, section 9.3).
+  This adds 19 flip-flops.
+- Live counts after a double-bit error. A retirement lowered the count of
+  the region that the raw word named, where its state field read LIVE, so a
+  freed word hit in its state bit took a count from a region that still
+  owned its entries, which then left COMMITTED or ABORTING with an entry in
+  the table, and a LIVE entry hit in its state bits left its region
+  COMMITTED for ever. A retirement now changes no count, a count never
+  falls below zero, and the walker's passes end a region whose count a lost
+  entry holds above zero (section 6.3). This adds 97 flip-flops (32 per
+  region, 64 per copy slot) and removes 13.
+- APB answer across a main reset. After a reset of ``rst_n`` alone the
+  bridge started again the request raised before the reset and rewrote its
+  answer while the APB domain could still take it on the acknowledge that
+  the reset had cut. The bridge now waits for the request to fall after
+  either reset, keeps a raised acknowledge through a reset of ``rst_n``
+  alone, and writes its answer only as the acknowledge rises (Remapper
+  interface specification, section 11.1). No flip-flop is added to the
+  netlist.
 
 The floorplan fixes the outline below at the freeze, together with the macro
 placement and the pin sides of section 10.
