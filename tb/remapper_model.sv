@@ -280,6 +280,9 @@ package remapper_model_pkg;
     bit [63:0] arch[bit [39:0]];
     bit        arch_unknown[bit [39:0]];
 
+    // home value under a committed line that has not been copied
+    bit [63:0] home_under[bit [39:0]];
+
     function new();
       for (int r = 0; r < 64; r++) begin
         timeline_at[r].push_back(0);
@@ -588,6 +591,7 @@ package remapper_model_pkg;
         end
       end
       entries.delete(line);
+      if (home_under.exists(line)) home_under.delete(line);
     endfunction
 
     function bit free_pending(bit [39:0] line, int latest);
@@ -616,6 +620,7 @@ package remapper_model_pkg;
         foreach (region_lines[r][k]) begin
           bit [39:0] line = region_lines[r][k];
           if (entry_region(line) == r) begin
+            if (arch_known(line)) home_under[line] = arch_value(line);
             arch[line] = region_data[{r[5:0], line}];
             if (arch_unknown.exists(line)) arch_unknown.delete(line);
           end
@@ -675,6 +680,10 @@ package remapper_model_pkg;
             if (remaining[r] == 0) void'(put_state(r, cycle, M_COMMITTED | M_IDLE));
           end
         end
+
+        // a committed line that was never copied is read from home again
+        if (entry.state == ENTRY_LIVE && home_under.exists(line)) arch[line] = home_under[line];
+        else if (entry.state == ENTRY_LIVE && committed(entry, cycle)) arch_unknown[line] = 1;
         forget_entry(line);
       end
       set_retired[int'(line_index(line))]++;
@@ -1149,6 +1158,7 @@ package remapper_model_pkg;
         if (committed(entries[line], at)) arch_unknown[line] = 1;
       end
       entries.delete();
+      home_under.delete();
       pointer_owner.delete();
       for (int s = 0; s < 2048; s++) begin
         set_members[s].delete();

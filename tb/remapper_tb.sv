@@ -2309,6 +2309,9 @@ module remapper_tb;
       case_replay_overtaken_by_later_write();
       case_side_update_after_h();
       case_uncorrectable_live_entry();
+      case_walker_retires_live_entry(0);
+      case_walker_retires_live_entry(1);
+      case_walker_retires_freed_word();
       case_uncorrectable_freed_word_abort();
       case_uncorrectable_freed_word_commit();
       drain("cases");
@@ -3215,6 +3218,24 @@ module remapper_tb;
       verify(data[1], $sformatf("%s: STATUS reads ALL_IDLE 0", what));
     endtask
 
+    // Region r writes its lines, then X, whose word is written with the
+    // ECC_INJECT value applied
+    task write_bad_entry(input int r, input bit [39:0] lines[$], input bit [39:0] x, input bit [31:0] inject,
+                         output bit [15:0] writes[$], output bit [15:0] w);
+      foreach (lines[k]) forget_line(lines[k]);
+      forget_line(x);
+      open_region(r);
+      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], r));
+      wait_all_left(writes, 2000, "region writes");
+
+      reg_write(REG_ECC_INJECT, inject);
+      w = post(HOST_REGION_WRITE, x, r);
+      wait_left(w, 200, "X");
+      verify(is_shadow(route(w)), $sformatf("X left to %h", route(w)));
+      wait_cycles(20);
+      expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after X's allocation");
+    endtask
+
     // A LIVE entry of region 6 is written with state bit 0 inverted, so the
     // word names no live entry once it is retired. The region must still
     // return to IDLE when its other three lines are home.
@@ -3226,18 +3247,7 @@ module remapper_tb;
       bit [15:0] r;
       begin_test("uncorrectable_live_entry");
       for (int k = 1; k <= 3; k++) lines.push_back(line_at(k, 61, 29'h0E1));
-      foreach (lines[k]) forget_line(lines[k]);
-      forget_line(x);
-      open_region(6);
-      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], 6));
-      wait_all_left(writes, 2000, "region writes");
-
-      reg_write(REG_ECC_INJECT, state_and_tag_error());
-      w = post(HOST_REGION_WRITE, x, 6);
-      wait_left(w, 200, "X");
-      verify(is_shadow(route(w)), $sformatf("X left to %h", route(w)));
-      wait_cycles(20);
-      expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after X's allocation");
+      write_bad_entry(6, lines, x, state_and_tag_error(), writes, w);
       r = post(HOST_READ, x);
       wait_left(r, 200, "READ of X");
       verify(route(r) == x, $sformatf("READ of X left to %h, expected home", route(r)));
@@ -3260,12 +3270,11 @@ module remapper_tb;
 
     // Region 0 writes six lines. Region 5's copy of Z is held, and the free
     // at its acknowledge writes the INVALID word with state bit 0 inverted, so
-    // the word reads as a LIVE entry of region 0 when a READ of Z retires it.
-    // Region 0 owns all six entries throughout.
-    task retire_freed_word(input bit [39:0] lines[$], input bit [39:0] z, output bit [15:0] writes[$]);
+    // the word reads as a LIVE entry of region 0. Region 0 owns all six
+    // entries throughout.
+    task free_word_with_error(input bit [39:0] lines[$], input bit [39:0] z, output bit [15:0] writes[$],
+                              output bit [15:0] w);
       bit [39:0] held[$];
-      bit [15:0] w;
-      bit [15:0] r;
       held.push_back(z);
       foreach (lines[k]) forget_line(lines[k]);
       open_region(0);
@@ -3283,7 +3292,13 @@ module remapper_tb;
       wait_state(5, IDLE, 20000, test_name);
       wait_cycles(20);
       expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after Z's free");
+    endtask
 
+    // a READ of Z retires the word
+    task retire_freed_word(input bit [39:0] lines[$], input bit [39:0] z, output bit [15:0] writes[$]);
+      bit [15:0] w;
+      bit [15:0] r;
+      free_word_with_error(lines, z, writes, w);
       r = post(HOST_READ, z);
       wait_left(r, 200, "READ of Z");
       verify(route(r) == z && seen(r) == token(w), $sformatf("READ of Z left to %h and read %h", route(r), seen(r)));
@@ -3547,6 +3562,112 @@ module remapper_tb;
       drain("resets");
       read_across_main_reset();
       check_status(1, 0, "resets end");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: uncorrectable words met by the walker
+    // -------------------------------------------------------------------------
+
+    // With no host traffic the walker reads a set in every cycle, and a pass
+    // of 2,048 sets stops only at the sets of walked regions, at sets with an
+    // error and at its last set, each for a few cycles.
+    localparam int PASS_BOUND = 2048 + 512;
+
+    // data bits 0 and 1 are tag bits 0 and 1, so the word still reads as a
+    // LIVE entry of its region, of another line
+    function bit [31:0] tag_error();
+      return inject_value(code_position(0), code_position(1));
+    endfunction
+
+    // UNCORR_COUNT is polled without being cleared until the walker has
+    // retired the line's way
+    task wait_retired(input bit [39:0] line, input string what);
+      bit [31:0] count;
+      int        start = cycle;
+      do reg_read(REG_UNCORR_COUNT, count);
+      while (count == 0 && cycle - start <= PASS_BOUND);
+      verify(count != 0, $sformatf("%s: UNCORR_COUNT still 0 after %0d cycles", what, cycle - start));
+      model.retire_way(line);
+      expect_uncorrectable(1, what);
+    endtask
+
+    // A region with nothing outstanding must be IDLE after the pass in
+    // progress and one whole pass, also where a lost entry holds its live
+    // count up
+    task wait_walked_idle(input int r, input string what);
+      int start = cycle;
+      wait_state(r, IDLE, 2 * PASS_BOUND, what);
+      $display("%s: region %0d IDLE after %0d cycles", what, r, cycle - start);
+      verify_status(r, IDLE, 0, 0, what);
+    endtask
+
+    task release_copies(input int r, input bit [39:0] lines[$], input bit [15:0] writes[$], input string what);
+      media.hold_copies = 0;
+      wait_walked_idle(r, what);
+      foreach (lines[k]) begin
+        verify(copy_left_at.exists(lines[k]), $sformatf("%s: line %0d of region %0d was not copied home", what, k, r));
+        read_back(lines[k], token(writes[k]), what);
+      end
+    endtask
+
+    // Region 7 writes three lines and X, whose word is written with two tag
+    // bits inverted, and X's line is never read. The walker meets the word
+    // first, after the COMMIT or ABORT, and must retire it without a COPY.
+    task case_walker_retires_live_entry(input bit abort);
+      int        set = abort ? 68 : 65;
+      bit [39:0] x   = line_at(5, set + 1, 29'h0E5);
+      bit [39:0] lines[$];
+      bit [15:0] writes[$];
+      bit [15:0] w;
+      bit [63:0] home = model.arch_value(x);
+      begin_test(abort ? "walker_retires_live_entry_abort" : "walker_retires_live_entry_commit");
+      for (int k = 1; k <= 3; k++) lines.push_back(line_at(k, set, 29'h0E5));
+      write_bad_entry(7, lines, x, tag_error(), writes, w);
+      expect_uncorrectable(0, "before the walker runs");
+      verify_status(7, OPEN, 0, 4, "before the walker runs");
+
+      if (abort) begin
+        abort_region(7);
+        wait_retired(x, "after the ABORT");
+        wait_walked_idle(7, "after the ABORT");
+        foreach (lines[k]) begin
+          verify(!copy_left_at.exists(lines[k]), $sformatf("aborted line %0d was copied home", k));
+          read_back(lines[k], model.arch_value(lines[k]), "aborted line");
+        end
+      end else begin
+        commit_copying(7, lines);
+        wait_retired(x, "after the COMMIT");
+        verify_status(7, COMMITTED, 0, 4, "with X's entry lost and three copies held");
+        release_copies(7, lines, writes, "after the copy-back");
+      end
+      expect_all_idle(test_name);
+      verify(!copy_left_at.exists(x), "the retired line X was copied home");
+      read_back(x, home, "X after the walker retired its way");
+      expect_uncorrectable(0, "after the READ of X");
+      end_test();
+    endtask
+
+    // Z's freed word reads as a LIVE entry of region 0 and no lookup has
+    // met it. Region 0 commits with its copies held, so the walker meets the
+    // word while region 0 is COMMITTED, and must move no live count.
+    task case_walker_retires_freed_word();
+      bit [39:0] lines[$];
+      bit [39:0] z = line_at(6, 70, 29'h0E7);
+      bit [15:0] writes[$];
+      bit [15:0] w;
+      begin_test("walker_retires_freed_word");
+      for (int k = 0; k < 6; k++) lines.push_back(line_at(k, 70, 29'h0E7));
+      free_word_with_error(lines, z, writes, w);
+      expect_uncorrectable(0, "before region 0's COMMIT");
+
+      commit_copying(0, lines);
+      wait_retired(z, "after region 0's COMMIT");
+      verify_status(0, COMMITTED, 0, 6, "with Z's word retired and six copies held");
+      verify_status(5, IDLE, 0, 0, "with Z's word retired");
+      release_copies(0, lines, writes, "after region 0's copy-back");
+      read_back(z, token(w), "Z after the walker retired its way");
+      expect_uncorrectable(0, "after the READ of Z");
+      end_test();
     endtask
 
     // Lengthens one low half of pclk so that its next rising edge comes lead
