@@ -2308,7 +2308,9 @@ module remapper_tb;
       case_region_read_behind_parked_write();
       case_replay_overtaken_by_later_write();
       case_side_update_after_h();
-      case_uncorrectable_live_entry();
+      case_uncorrectable_live_entry(6, 0, 61);
+      case_uncorrectable_live_entry(16, 1, 66);
+      case_uncorrectable_copying_way();
       case_uncorrectable_freed_word_abort();
       case_uncorrectable_freed_word_commit();
       drain("cases");
@@ -3215,46 +3217,126 @@ module remapper_tb;
       verify(data[1], $sformatf("%s: STATUS reads ALL_IDLE 0", what));
     endtask
 
-    // A LIVE entry of region 6 is written with state bit 0 inverted, so the
+    // A walked region whose live count stays above zero for lost entries is
+    // ended by the first whole pass begun after it was walked. Both the pass
+    // under way and that one may read every set, at one set per cycle with the
+    // host quiet and a few more for the sets that stop the scan.
+    localparam int PASS_BOUND = 2 * 2048 + 512;
+
+    // wait until a region's count is down to its lost entries, then for IDLE
+    task expect_sweep(input int r, input int state, input int lost, input string what);
+      bit [31:0] data;
+      int        start = cycle;
+      int        found;
+      do begin
+        read_status(r, data);
+        if (data[28:16] > lost && data[2:0] == state && cycle - start < 20000) wait_cycles(16);
+      end while (data[28:16] > lost && data[2:0] == state && cycle - start < 20000);
+      verify(data[2:0] == state && data[28:16] == lost,
+             $sformatf("%s: region %0d reads %s with live count %0d, expected %s with %0d", what, r,
+                       state_name(data[2:0]), data[28:16], state_name(state), lost));
+      found = cycle;
+      wait_state(r, IDLE, PASS_BOUND, what);
+      verify_status(r, IDLE, -1, 0, what);
+      $display("%s: region %0d IDLE %0d cycles after its count fell to %0d", test_name, r, cycle - found, lost);
+    endtask
+
+    // A LIVE entry of region r is written with state bit 0 inverted, so the
     // word names no live entry once it is retired. The region must still
-    // return to IDLE when its other three lines are home.
-    task case_uncorrectable_live_entry();
-      bit [39:0] x = line_at(4, 61, 29'h0E1);
+    // return to IDLE once its other three lines are copied home or freed.
+    task case_uncorrectable_live_entry(input int r, input bit abort, input int set);
+      bit [39:0] x = line_at(4, set, 29'h0E1);
       bit [39:0] lines[$];
       bit [15:0] writes[$];
       bit [15:0] w;
-      bit [15:0] r;
-      begin_test("uncorrectable_live_entry");
-      for (int k = 1; k <= 3; k++) lines.push_back(line_at(k, 61, 29'h0E1));
+      bit [15:0] read;
+      string     ending = abort ? "abort" : "commit";
+      begin_test({"uncorrectable_live_entry_", ending});
+      for (int k = 1; k <= 3; k++) lines.push_back(line_at(k, set, 29'h0E1));
       foreach (lines[k]) forget_line(lines[k]);
       forget_line(x);
-      open_region(6);
-      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], 6));
+      open_region(r);
+      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], r));
       wait_all_left(writes, 2000, "region writes");
 
       reg_write(REG_ECC_INJECT, state_and_tag_error());
-      w = post(HOST_REGION_WRITE, x, 6);
+      w = post(HOST_REGION_WRITE, x, r);
       wait_left(w, 200, "X");
       verify(is_shadow(route(w)), $sformatf("X left to %h", route(w)));
       wait_cycles(20);
       expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after X's allocation");
-      r = post(HOST_READ, x);
-      wait_left(r, 200, "READ of X");
-      verify(route(r) == x, $sformatf("READ of X left to %h, expected home", route(r)));
+      read = post(HOST_READ, x);
+      wait_left(read, 200, "READ of X");
+      verify(route(read) == x, $sformatf("READ of X left to %h, expected home", route(read)));
       model.retire_way(x);
       expect_uncorrectable(1, "after the READ of X");
-      verify_status(6, OPEN, 0, 4, "after X's way was retired");
+      verify_status(r, OPEN, 0, 4, "after X's way was retired");
 
-      commit_region(6);
-      wait_state(6, IDLE, 20000, test_name);
-      verify_status(6, IDLE, 0, 0, "after the copy-back");
-      expect_all_idle("after region 6's copy-back");
+      // the lost entry stays counted until a pass finds the region empty
+      if (abort) begin
+        abort_region(r);
+        expect_sweep(r, ABORTING, 1, "after the ABORT");
+      end else begin
+        commit_region(r);
+        expect_sweep(r, COMMITTED, 1, "after the copy-back");
+      end
+      expect_all_idle("after the region's last pass");
       foreach (lines[k]) begin
-        verify(copy_left_at.exists(lines[k]), $sformatf("line %0d was not copied home", k));
-        read_back(lines[k], token(writes[k]), "line after the copy-back");
+        verify(copy_left_at.exists(lines[k]) != abort, $sformatf("line %0d: COPY seen %0d after the %s", k,
+                                                                copy_left_at.exists(lines[k]), abort ? "ABORT" : "COMMIT"));
+        read_back(lines[k], abort ? model.arch_value(lines[k]) : token(writes[k]), "line after the region's end");
       end
       verify(!copy_left_at.exists(x), "the retired line X was copied home");
-      read_back(x, model.arch_value(x), "X after the copy-back");
+      read_back(x, model.arch_value(x), "X after the region's end");
+      end_test();
+    endtask
+
+    // Region b's copy-back leaves the walker's scan past set 100 of bank 0,
+    // so region r's line Y, at set 65 of bank 5, is marked COPYING only in
+    // the first pass begun with r COMMITTED. The word written has a
+    // double-bit error, and the walker retires the way in the next pass while
+    // the COPY is held. The table then holds no entry of r, but the copy slot
+    // does, so r must stay COMMITTED over several passes until the
+    // acknowledge, and the acknowledge must end it.
+    task case_uncorrectable_copying_way();
+      int        r = 7;
+      int        b = 8;
+      bit [39:0] y = line_at(5, 65, 29'h0E5);
+      bit [39:0] lines[$];
+      bit [39:0] ahead[$];
+      bit [15:0] writes[$];
+      bit [31:0] count;
+      int        start;
+      begin_test("uncorrectable_copying_way");
+      lines.push_back(y);
+      ahead.push_back(line_at(0, 100, 29'h0E5));
+      foreach (lines[k]) forget_line(lines[k]);
+      foreach (ahead[k]) forget_line(ahead[k]);
+      open_region(r);
+      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], r));
+      wait_all_left(writes, 2000, "region write");
+      open_region(b);
+      write_lines(b, ahead);
+      commit_region(b);
+      wait_state(b, IDLE, 20000, test_name);
+
+      reg_write(REG_ECC_INJECT, state_and_tag_error());
+      commit_copying(r, lines);
+      wait_cycles(20);
+      expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after Y's COPYING mark");
+
+      start = cycle;
+      do reg_read(REG_UNCORR_COUNT, count);
+      while (count == 0 && cycle - start < PASS_BOUND);
+      expect_uncorrectable(1, "after the walker read Y's set");
+      wait_cycles(PASS_BOUND);
+      verify_status(r, COMMITTED, 0, 1, "two passes after Y's way was retired, its COPY held");
+
+      media.hold_copies = 0;
+      wait_state(r, IDLE, 200, "after Y's acknowledge");
+      verify_status(r, IDLE, 0, 0, "after Y's acknowledge");
+      verify(copy_acked_at.exists(y), "Y's COPY was not acknowledged");
+      read_back(y, token(writes[0]), "Y after the copy-back");
       end_test();
     endtask
 
