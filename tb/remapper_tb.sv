@@ -3185,6 +3185,7 @@ module remapper_tb;
       review_free_beside_full_copy_slots();
       review_abort_parked_under_traffic();
       review_ack_under_bank_traffic();
+      review_replay_beside_walker_entry();
       drain("review three");
       check_regions(0, 16);
       check_counters(0, 1000, 0, "review three");
@@ -3886,6 +3887,82 @@ module remapper_tb;
       verify_status(q, IDLE, 0, 0, "after the copy-back");
       abort_region(r);
       wait_state(r, IDLE, 20000, test_name);
+      end_test();
+    endtask
+
+    // Region b's copy-back leaves the walker's scan past set 100, so after
+    // regions c and a commit it reaches a's 63 lines in sets 20 to 28 before
+    // c's two lines in set 30 of bank 0, and c gets one copy slot. Region w
+    // keeps bank 0's buffer at its limit until the walker has fired c's first
+    // COPY, so the walker has claimed a kept entry of bank 0 and keeps it
+    // while the second line waits for a slot. Region p then parks a write on
+    // that set and is aborted. The replay needs one buffer entry beside the
+    // kept one in an idle bank, so p must reach IDLE with every copy held.
+    task review_replay_beside_walker_entry();
+      int        a = 28;
+      int        c = 27;
+      int        p = 29;
+      int        w = 31;
+      int        b = 26;
+      bit [39:0] ahead[$];
+      bit [39:0] held[$];
+      bit [39:0] pair[$];
+      bit [15:0] tags[$];
+      bit [15:0] parked;
+      int        copied;
+      int        outstanding = 0;
+      begin_test("replay_beside_walker_entry");
+      ahead.push_back(line_at(0, 100, 29'h1E4));
+      for (int k = 0; k < 63; k++) held.push_back(line_at(1 + k % 7, 20 + k / 7, 29'h1E4));
+      for (int k = 0; k < 2; k++) pair.push_back(line_at(0, 30, 29'h1E5 + 29'(k)));
+      foreach (held[k]) forget_line(held[k]);
+      foreach (pair[k]) forget_line(pair[k]);
+      open_region(c);
+      write_lines(c, pair);
+      open_region(a);
+      write_lines(a, held);
+      open_region(b);
+      write_lines(b, ahead);
+      commit_region(b);
+      wait_state(b, IDLE, 20000, test_name);
+      open_region(w);
+      open_region(p);
+
+      media.hold_copies = 1;
+      commit_region(c);
+      commit_region(a);
+      wait_state(c, COMMITTED, 2000, test_name);
+      wait_state(a, COMMITTED, 2000, test_name);
+
+      // bank 0 traffic until the walker reaches set 30
+      copied = 0;
+      for (int k = 0; k < 6000 && copied == 0; k++) begin
+        while (host_queue.size() > 20) @(posedge clk);
+        tags.push_back(post(HOST_REGION_WRITE, line_at(0, 40 + k % 200, 29'h1E6), w));
+        foreach (pair[j]) if (copy_left_at.exists(pair[j])) copied++;
+      end
+      wait_all_left(tags, 4000, "writes of w");
+      $display("%s: %0d writes of region %0d before the first COPY of region %0d", test_name, tags.size(), w, c);
+      copied = 0;
+      foreach (pair[j]) if (copy_left_at.exists(pair[j])) copied++;
+      verify(copied == 1, $sformatf("%0d COPYs of region %0d left under bank 0 traffic, expected 1", copied, c));
+      foreach (held[k]) if (copy_left_at.exists(held[k]) && !copy_acked_at.exists(held[k])) outstanding++;
+      verify(outstanding == 63, $sformatf("%0d copies of region %0d outstanding, expected 63", outstanding, a));
+
+      parked = post(HOST_REGION_WRITE, line_at(0, 30, 29'h1E7), p);
+      wait_cycles(40);
+      verify(left(parked) < 0, "region p's write did not park");
+      abort_region(p);
+      wait_state(p, IDLE, 2000, "after the ABORT, with every copy held");
+      verify(route(parked) == discard_line(), $sformatf("the aborted write left to %h, expected the discard line", route(parked)));
+      verify_status(c, COMMITTED, 0, 2, "with its second COPY waiting for a slot");
+
+      media.hold_copies = 0;
+      wait_state(a, IDLE, 20000, test_name);
+      wait_state(c, IDLE, 20000, test_name);
+      abort_region(w);
+      wait_state(w, IDLE, 20000, test_name);
+      foreach (pair[k]) verify(copy_left_at.exists(pair[k]), $sformatf("line %0d of region %0d was not copied home", k, c));
       end_test();
     endtask
 
