@@ -2308,7 +2308,9 @@ module remapper_tb;
       case_region_read_behind_parked_write();
       case_replay_overtaken_by_later_write();
       case_side_update_after_h();
-      case_uncorrectable_live_entry();
+      case_uncorrectable_live_entry(6, 0, 61);
+      case_uncorrectable_live_entry(16, 1, 66);
+      case_uncorrectable_copying_way();
       case_walker_retires_live_entry(0);
       case_walker_retires_live_entry(1);
       case_walker_retires_freed_word();
@@ -3186,6 +3188,7 @@ module remapper_tb;
       review_free_beside_full_copy_slots();
       review_abort_parked_under_traffic();
       review_ack_under_bank_traffic();
+      review_replay_beside_walker_entry();
       drain("review three");
       check_regions(0, 16);
       check_counters(0, 1000, 0, "review three");
@@ -3236,35 +3239,115 @@ module remapper_tb;
       expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after X's allocation");
     endtask
 
-    // A LIVE entry of region 6 is written with state bit 0 inverted, so the
+    // A walked region whose live count stays above zero for lost entries is
+    // ended by the first whole pass begun after it was walked. Both the pass
+    // under way and that one may read every set, at one set per cycle with the
+    // host quiet and a few more for the sets that stop the scan.
+    localparam int PASS_BOUND = 2 * 2048 + 512;
+
+    // wait until a region's count is down to its lost entries, then for IDLE
+    task expect_sweep(input int r, input int state, input int lost, input string what);
+      bit [31:0] data;
+      int        start = cycle;
+      int        found;
+      do begin
+        read_status(r, data);
+        if (data[28:16] > lost && data[2:0] == state && cycle - start < 20000) wait_cycles(16);
+      end while (data[28:16] > lost && data[2:0] == state && cycle - start < 20000);
+      verify(data[2:0] == state && data[28:16] == lost,
+             $sformatf("%s: region %0d reads %s with live count %0d, expected %s with %0d", what, r,
+                       state_name(data[2:0]), data[28:16], state_name(state), lost));
+      found = cycle;
+      wait_state(r, IDLE, PASS_BOUND, what);
+      verify_status(r, IDLE, -1, 0, what);
+      $display("%s: region %0d IDLE %0d cycles after its count fell to %0d", test_name, r, cycle - found, lost);
+    endtask
+
+    // A LIVE entry of region r is written with state bit 0 inverted, so the
     // word names no live entry once it is retired. The region must still
-    // return to IDLE when its other three lines are home.
-    task case_uncorrectable_live_entry();
-      bit [39:0] x = line_at(4, 61, 29'h0E1);
+    // return to IDLE once its other three lines are copied home or freed.
+    task case_uncorrectable_live_entry(input int r, input bit abort, input int set);
+      bit [39:0] x = line_at(4, set, 29'h0E1);
       bit [39:0] lines[$];
       bit [15:0] writes[$];
       bit [15:0] w;
-      bit [15:0] r;
-      begin_test("uncorrectable_live_entry");
-      for (int k = 1; k <= 3; k++) lines.push_back(line_at(k, 61, 29'h0E1));
-      write_bad_entry(6, lines, x, state_and_tag_error(), writes, w);
-      r = post(HOST_READ, x);
-      wait_left(r, 200, "READ of X");
-      verify(route(r) == x, $sformatf("READ of X left to %h, expected home", route(r)));
+      bit [15:0] read;
+      string     ending = abort ? "abort" : "commit";
+      begin_test({"uncorrectable_live_entry_", ending});
+      for (int k = 1; k <= 3; k++) lines.push_back(line_at(k, set, 29'h0E1));
+      write_bad_entry(r, lines, x, state_and_tag_error(), writes, w);
+      read = post(HOST_READ, x);
+      wait_left(read, 200, "READ of X");
+      verify(route(read) == x, $sformatf("READ of X left to %h, expected home", route(read)));
       model.retire_way(x);
       expect_uncorrectable(1, "after the READ of X");
-      verify_status(6, OPEN, 0, 4, "after X's way was retired");
+      verify_status(r, OPEN, 0, 4, "after X's way was retired");
 
-      commit_region(6);
-      wait_state(6, IDLE, 20000, test_name);
-      verify_status(6, IDLE, 0, 0, "after the copy-back");
-      expect_all_idle("after region 6's copy-back");
+      // the lost entry stays counted until a pass finds the region empty
+      if (abort) begin
+        abort_region(r);
+        expect_sweep(r, ABORTING, 1, "after the ABORT");
+      end else begin
+        commit_region(r);
+        expect_sweep(r, COMMITTED, 1, "after the copy-back");
+      end
+      expect_all_idle("after the region's last pass");
       foreach (lines[k]) begin
-        verify(copy_left_at.exists(lines[k]), $sformatf("line %0d was not copied home", k));
-        read_back(lines[k], token(writes[k]), "line after the copy-back");
+        verify(copy_left_at.exists(lines[k]) != abort, $sformatf("line %0d: COPY seen %0d after the %s", k,
+                                                                copy_left_at.exists(lines[k]), abort ? "ABORT" : "COMMIT"));
+        read_back(lines[k], abort ? model.arch_value(lines[k]) : token(writes[k]), "line after the region's end");
       end
       verify(!copy_left_at.exists(x), "the retired line X was copied home");
-      read_back(x, model.arch_value(x), "X after the copy-back");
+      read_back(x, model.arch_value(x), "X after the region's end");
+      end_test();
+    endtask
+
+    // Region b's copy-back leaves the walker's scan past set 100 of bank 0,
+    // so region r's line Y, at set 65 of bank 5, is marked COPYING only in
+    // the first pass begun with r COMMITTED. The word written has a
+    // double-bit error, and the walker retires the way in the next pass while
+    // the COPY is held. The table then holds no entry of r, but the copy slot
+    // does, so r must stay COMMITTED over several passes until the
+    // acknowledge, and the acknowledge must end it.
+    task case_uncorrectable_copying_way();
+      int        r = 7;
+      int        b = 8;
+      bit [39:0] y = line_at(5, 65, 29'h0E5);
+      bit [39:0] lines[$];
+      bit [39:0] ahead[$];
+      bit [15:0] writes[$];
+      bit [31:0] count;
+      int        start;
+      begin_test("uncorrectable_copying_way");
+      lines.push_back(y);
+      ahead.push_back(line_at(0, 100, 29'h0E5));
+      foreach (lines[k]) forget_line(lines[k]);
+      foreach (ahead[k]) forget_line(ahead[k]);
+      open_region(r);
+      foreach (lines[k]) writes.push_back(post(HOST_REGION_WRITE, lines[k], r));
+      wait_all_left(writes, 2000, "region write");
+      open_region(b);
+      write_lines(b, ahead);
+      commit_region(b);
+      wait_state(b, IDLE, 20000, test_name);
+
+      reg_write(REG_ECC_INJECT, state_and_tag_error());
+      commit_copying(r, lines);
+      wait_cycles(20);
+      expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after Y's COPYING mark");
+
+      start = cycle;
+      do reg_read(REG_UNCORR_COUNT, count);
+      while (count == 0 && cycle - start < PASS_BOUND);
+      expect_uncorrectable(1, "after the walker read Y's set");
+      wait_cycles(PASS_BOUND);
+      verify_status(r, COMMITTED, 0, 1, "two passes after Y's way was retired, its COPY held");
+
+      media.hold_copies = 0;
+      wait_state(r, IDLE, 200, "after Y's acknowledge");
+      verify_status(r, IDLE, 0, 0, "after Y's acknowledge");
+      verify(copy_acked_at.exists(y), "Y's COPY was not acknowledged");
+      read_back(y, token(writes[0]), "Y after the copy-back");
       end_test();
     endtask
 
@@ -3925,6 +4008,82 @@ module remapper_tb;
       verify_status(q, IDLE, 0, 0, "after the copy-back");
       abort_region(r);
       wait_state(r, IDLE, 20000, test_name);
+      end_test();
+    endtask
+
+    // Region b's copy-back leaves the walker's scan past set 100, so after
+    // regions c and a commit it reaches a's 63 lines in sets 20 to 28 before
+    // c's two lines in set 30 of bank 0, and c gets one copy slot. Region w
+    // keeps bank 0's buffer at its limit until the walker has fired c's first
+    // COPY, so the walker has claimed a kept entry of bank 0 and keeps it
+    // while the second line waits for a slot. Region p then parks a write on
+    // that set and is aborted. The replay needs one buffer entry beside the
+    // kept one in an idle bank, so p must reach IDLE with every copy held.
+    task review_replay_beside_walker_entry();
+      int        a = 28;
+      int        c = 27;
+      int        p = 29;
+      int        w = 31;
+      int        b = 26;
+      bit [39:0] ahead[$];
+      bit [39:0] held[$];
+      bit [39:0] pair[$];
+      bit [15:0] tags[$];
+      bit [15:0] parked;
+      int        copied;
+      int        outstanding = 0;
+      begin_test("replay_beside_walker_entry");
+      ahead.push_back(line_at(0, 100, 29'h1E4));
+      for (int k = 0; k < 63; k++) held.push_back(line_at(1 + k % 7, 20 + k / 7, 29'h1E4));
+      for (int k = 0; k < 2; k++) pair.push_back(line_at(0, 30, 29'h1E5 + 29'(k)));
+      foreach (held[k]) forget_line(held[k]);
+      foreach (pair[k]) forget_line(pair[k]);
+      open_region(c);
+      write_lines(c, pair);
+      open_region(a);
+      write_lines(a, held);
+      open_region(b);
+      write_lines(b, ahead);
+      commit_region(b);
+      wait_state(b, IDLE, 20000, test_name);
+      open_region(w);
+      open_region(p);
+
+      media.hold_copies = 1;
+      commit_region(c);
+      commit_region(a);
+      wait_state(c, COMMITTED, 2000, test_name);
+      wait_state(a, COMMITTED, 2000, test_name);
+
+      // bank 0 traffic until the walker reaches set 30
+      copied = 0;
+      for (int k = 0; k < 6000 && copied == 0; k++) begin
+        while (host_queue.size() > 20) @(posedge clk);
+        tags.push_back(post(HOST_REGION_WRITE, line_at(0, 40 + k % 200, 29'h1E6), w));
+        foreach (pair[j]) if (copy_left_at.exists(pair[j])) copied++;
+      end
+      wait_all_left(tags, 4000, "writes of w");
+      $display("%s: %0d writes of region %0d before the first COPY of region %0d", test_name, tags.size(), w, c);
+      copied = 0;
+      foreach (pair[j]) if (copy_left_at.exists(pair[j])) copied++;
+      verify(copied == 1, $sformatf("%0d COPYs of region %0d left under bank 0 traffic, expected 1", copied, c));
+      foreach (held[k]) if (copy_left_at.exists(held[k]) && !copy_acked_at.exists(held[k])) outstanding++;
+      verify(outstanding == 63, $sformatf("%0d copies of region %0d outstanding, expected 63", outstanding, a));
+
+      parked = post(HOST_REGION_WRITE, line_at(0, 30, 29'h1E7), p);
+      wait_cycles(40);
+      verify(left(parked) < 0, "region p's write did not park");
+      abort_region(p);
+      wait_state(p, IDLE, 2000, "after the ABORT, with every copy held");
+      verify(route(parked) == discard_line(), $sformatf("the aborted write left to %h, expected the discard line", route(parked)));
+      verify_status(c, COMMITTED, 0, 2, "with its second COPY waiting for a slot");
+
+      media.hold_copies = 0;
+      wait_state(a, IDLE, 20000, test_name);
+      wait_state(c, IDLE, 20000, test_name);
+      abort_region(w);
+      wait_state(w, IDLE, 20000, test_name);
+      foreach (pair[k]) verify(copy_left_at.exists(pair[k]), $sformatf("line %0d of region %0d was not copied home", k, c));
       end_test();
     endtask
 
