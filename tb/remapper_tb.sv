@@ -3239,11 +3239,12 @@ module remapper_tb;
       expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after X's allocation");
     endtask
 
-    // A walked region whose live count stays above zero for lost entries is
-    // ended by the first whole pass begun after it was walked. Both the pass
-    // under way and that one may read every set, at one set per cycle with the
-    // host quiet and a few more for the sets that stop the scan.
-    localparam int PASS_BOUND = 2 * 2048 + 512;
+    // With no host traffic the walker reads a set in every cycle, and a pass
+    // of 2,048 sets stops only at the sets of walked regions, at sets with an
+    // error and at its last set, each for a few cycles. A walked region whose
+    // live count stays above zero for lost entries is ended by the first
+    // whole pass begun after it was walked, so within two passes.
+    localparam int PASS_BOUND = 2048 + 512;
 
     // wait until a region's count is down to its lost entries, then for IDLE
     task expect_sweep(input int r, input int state, input int lost, input string what);
@@ -3258,7 +3259,7 @@ module remapper_tb;
              $sformatf("%s: region %0d reads %s with live count %0d, expected %s with %0d", what, r,
                        state_name(data[2:0]), data[28:16], state_name(state), lost));
       found = cycle;
-      wait_state(r, IDLE, PASS_BOUND, what);
+      wait_state(r, IDLE, 2 * PASS_BOUND, what);
       verify_status(r, IDLE, -1, 0, what);
       $display("%s: region %0d IDLE %0d cycles after its count fell to %0d", test_name, r, cycle - found, lost);
     endtask
@@ -3338,9 +3339,9 @@ module remapper_tb;
 
       start = cycle;
       do reg_read(REG_UNCORR_COUNT, count);
-      while (count == 0 && cycle - start < PASS_BOUND);
+      while (count == 0 && cycle - start < 2 * PASS_BOUND);
       expect_uncorrectable(1, "after the walker read Y's set");
-      wait_cycles(PASS_BOUND);
+      wait_cycles(2 * PASS_BOUND);
       verify_status(r, COMMITTED, 0, 1, "two passes after Y's way was retired, its COPY held");
 
       media.hold_copies = 0;
@@ -3650,11 +3651,6 @@ module remapper_tb;
     // -------------------------------------------------------------------------
     // Directed cases: uncorrectable words met by the walker
     // -------------------------------------------------------------------------
-
-    // With no host traffic the walker reads a set in every cycle, and a pass
-    // of 2,048 sets stops only at the sets of walked regions, at sets with an
-    // error and at its last set, each for a few cycles.
-    localparam int PASS_BOUND = 2048 + 512;
 
     // data bits 0 and 1 are tag bits 0 and 1, so the word still reads as a
     // LIVE entry of its region, of another line
