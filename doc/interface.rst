@@ -520,8 +520,9 @@ an acknowledge moves with the head of the queue until the queue holds no
 waiting copy acknowledge. The walker's stays with its bank until the walker
 reads a set of that bank that needs no update or finds work in another bank.
 A period of ``host_req_ready`` low for buffer room, kept entries included,
-ends once the requests already accepted have been looked up and the bank's
-buffer has written the entries they need, within 13 cycles.
+ends once the bank's buffer has written enough of its entries to the macros.
+Replays of parked writes of the same bank take room as it frees, so they can
+lengthen such a period. No cycle bound is given for it.
 
 10. Registers
 =============
