@@ -3898,9 +3898,10 @@ module remapper_tb;
     // registered media_ack_ready rises at the next edge: 16 + 1 + 8 + 1.
     localparam int ACK_LOW_BOUND  = 26;
 
-    // host_req_ready is low for buffer room only until the requests accepted
-    // have done their lookups (8-cycle pipeline bound) and the buffer has
-    // written its 4 entries, and a gap may adjoin: 8 + 4 + 1.
+    // With no parked writes to replay, host_req_ready is low for buffer room
+    // only until the requests accepted have done their lookups (8-cycle
+    // pipeline bound) and the buffer has written its 4 entries, and a gap may
+    // adjoin: 8 + 4 + 1.
     localparam int HOST_LOW_BOUND = 13;
 
     bit watching       = 0;
