@@ -1,0 +1,72 @@
+..  ===========================================================================
+..  r17_rtl_repairs.rst: the layout of the repaired RTL (R17)
+..  ===========================================================================
+
+=============================================================
+R17: the layout of the repaired RTL
+=============================================================
+
+The third RTL change after the freeze (Remapper specification, section 14)
+repairs the side updates that region writes kept waiting, the live counts
+moved by uncorrectable words and the APB answer across a reset of
+``rst_n`` alone. Every stage from synthesis on is therefore new. Run R17
+builds the layout from an empty build folder with ``make signoff
+NUM_CORES=12``, in the tree at commit 1971d4b (the stage inputs of every
+later commit of this session are the same), starting at 00:16 UTC on
+2026-12-29 on a machine of 15 cores and 47 GB with a 48 GB swap file.
+Bench, coverage and mutant runs of the project's own (two or three
+threads) went on beside the stages.
+
+Stages to the global route
+==========================
+
+==============  ========  ==================================================
+Stage           Time      Figures
+==============  ========  ==================================================
+synth           306 s     115,392 cells, 16,879 um2 (R12: 112,969 cells,
+                          16,553 um2)
+floorplan       18 s      utilization 52.4%
+pdn             68 s
+scan            23 s
+place           83 s
+stitch          77 s
+repair          402 s     utilization 57.2%
+dplace          117 s     setup -17.7 ps, hold -14.8 ps at FF (R12: -5.9
+                          ps); utilization 57.2%
+cts             1,072 s   7,311 registers on the ungated tree at a mean
+                          arrival of 378.9 ps; 83 and 39 pins moved; the
+                          registers 387.7 ps after the trunk; utilization
+                          59.4%
+grt             2,581 s   119 and 67 clock nets over 65 ps in the two slew
+                          rounds, 57 left; setup -31.9 ps, hold -11.8 ps;
+                          utilization 59.8%; no overflow
+==============  ========  ==================================================
+
+The worst setup path after detailed placement runs from a free list's pop
+pointer to the egress stage's media address (``u_free[3].u_list/pop_ptr``
+to ``u_egress/media_req_addr[33]``), as in earlier runs' placements.
+
+After the global route the worst setup path is new. It starts at the head
+of the acknowledge queue (``u_walker/ack_entry[0][14]``), where R13's
+worst path started too, and ends at a region table row's live count
+(``u_region_table/g_row[14].row_live[11]``, arrival 1,499.9 ps against
+1,468.0 ps required at SS). The acknowledge's free crosses the die through a
+chain of five rebuffers (from 909.7 ps to 1,033.8 ps), and its last 440 ps
+are half and full adders and selects of the count. The repair changed this
+logic: a free now lowers a count only where it is above zero, and the end
+of a region clears the count. The ECO stage's repair and its register move
+(``flow/register_pull.tcl``) are the next steps on it; an RTL answer,
+registering the free before the rows, would move a count's fall by one
+cycle.
+
+Detailed routing
+================
+
+The routing stage started at 02:00 UTC. Its figures follow in this record
+once it has ended.
+
+What was not run
+================
+
+The finish and ECO stages, GDS, views, the project's own checks and the
+sign-off run of this layout have not run yet.

@@ -30,10 +30,12 @@ fields of an uncorrectable word, and the APB answer rewritten across a
 reset of `rst_n` alone.
 
 The layout of the current RTL is run R17 (runs/r17_rtl_repairs.rst), built
-with `make signoff NUM_CORES=12` from an empty build folder. It has not yet
-reached detailed routing, so this RTL has no routed layout and no sign-off
-run; the stages it has finished are given in the run record and in
-runs/runs.rst.
+with `make signoff NUM_CORES=12` from an empty build folder and under way
+in its detailed routing. To the global route it reports setup -31.9 ps and
+hold -11.8 ps at SS and FF on global-route parasitics (R12: -0.4 ps and
+-19.5 ps), no overflow and 59.8% utilization; its worst path now runs from
+the acknowledge queue into a region's live count. This RTL has no routed
+layout and no sign-off run yet.
 
 The latest whole sign-off run, R13's (runs/r13_eco_release.rst), is of the
 RTL before the third change, on the ECO layout of commit cfc8787. It ended
@@ -41,10 +43,10 @@ SIGNOFF OPEN: 27 checks passed, and two were open under their rows in
 signoff/pending, slack (setup -37.2 ps at SS on 4 endpoints into the decide
 stage) and clocks (clock slew 73.9 ps at TT on 18 pins). Of the project's
 own checks the clock tree check failed at SS. The layout rows of the table
-below are that run's unless another is named, and will be replaced by
-R17's.
+below are that run's unless another is named.
 
-The function figures come from `make test` on commit FUNC_COMMIT.
+The function figures come from the checks of `make test` (lock, design,
+bench, coverage, mutants) on commit dfa51da.
 runs/runs.rst lists every layout run with its record.
 
 Targets against measured results are listed below.
@@ -53,9 +55,9 @@ Targets against measured results are listed below.
 |---|---|---|---|
 | acceptance, spread traffic | 100% | 100.00% | bench `test=workload`, `make test` |
 | read latency, no bank conflict | at most 8 cycles | 7 | bench `test=workload` |
-| testbench runs | all pass | 12 of 12 (16 items) | `make test`; R12 and R13 sign-off `bench` |
-| line and branch coverage | 90% | 99.1% / 97.2% | `make test` |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make test` |
+| testbench runs | all pass | 12 of 12 (16 items), 14.7 s of simulation | `make test` |
+| line and branch coverage | 90% | 99.3% / 97.8% | `make test` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (2 more proved equivalent) | `make test` |
 | RTL against the routed netlist | every register equal | R13 ECO netlist (as R12's): 25,713 registers and 614 outputs proved equal (64 of 79,217 points on 20,000 random cycles) | runs R12, R13, sign-off `rtl` |
 | main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -12.4 ps (R10); -5.9 ps (R11, R12) | runs R10, R11, R12 |
 | setup at SS, func, global route | met | -29.2 ps (R10, 20 ps repair margin, 36 endpoints left); -0.4 ps (R11, 40 ps margin, 1 endpoint) | runs R10, R11 |
@@ -91,7 +93,8 @@ Closed:
 - Full-size RTL (NUM_REGIONS = 32), frozen with three changes since
   (doc/spec.rst section 14), and the self-checking testbench with its
   reference model. Bench, coverage and mutants pass in `make test`, which
-  CI runs. Cases that fail on the RTL before the third change cover each of
+  CI runs; the two surviving mutants and the unreached lines are listed
+  below. Cases that fail on the RTL before the third change cover each of
   its repairs: side updates under back-to-back region writes of their bank
   (`test=review3`), live counts and copies after double-bit errors
   (`test=cases`), and a read swept across resets of `rst_n` alone, with an
@@ -160,10 +163,29 @@ Open (listed in signoff/pending where `signoff` judges them):
   at the end of a whole walker pass (1,250 to 4,200 cycles in the bench's
   cases), and a copy outstanding since a pass's start holds back the end of
   that pass for every region.
-- The bound of interface specification section 9.3 on `host_req_ready`
-  (low for at most 13 cycles for buffer room) and the head acknowledge's
-  bound of section 7.4 were derived from the RTL and measured (at most 8
-  and 21 cycles in the bench), not proved.
+- Interface specification section 9.3 gives no cycle bound for
+  `host_req_ready` low for buffer room: in a trial case, not kept in the
+  bench, parked writes of one bank replayed beside an entry kept for a
+  starved side update held it low for 31 cycles. The head acknowledge's
+  bound of section 7.4 was measured (at most 21 cycles of waiting in the
+  bench), not proved.
+- Two mutants survive. One inverts a bit of the zero written into a free
+  parking slot's `ahead_own`, which is read only once a new park has
+  overwritten it; the other takes away the guard that keeps a free from
+  lowering a live count of zero, and no legal input frees an entry of a
+  region whose count is zero (a count is cleared only when the region is
+  IDLE or owns no entry). Both were tried as scratch copies of the RTL
+  with the change on every slot or region, and every bench run passed.
+- Coverage leaves 10 of 1,383 lines and 11 of 505 branches unreached:
+  branches of four
+  starvation counters, the scan-mode select of the reset synchronizer, two
+  defaults of state machines, a failure in the cycle of an ABORT, a walker
+  step back to idle, and the APB bridge's withdrawn-request path. That path
+  needs the request to fall within 3 `clk` cycles of the start of the
+  register access, while the APB domain holds it for at least one `pclk`
+  period (9 `clk` cycles); a bounded proof on a scratch copy of the bridge
+  (SymbiYosys, depth 24) found it unreachable with the request held for 3
+  cycles and reachable with 2.
 - An APB reset pulse well under its 40 ns minimum can reset the bridge but
   not the APB domain, which then waits for an acknowledge until a full
   reset of either domain.
