@@ -177,8 +177,7 @@ Open (listed in signoff/pending where `signoff` judges them):
   IDLE or owns no entry). Both were tried as scratch copies of the RTL
   with the change on every slot or region, and every bench run passed.
 - Coverage leaves 10 of 1,383 lines and 11 of 505 branches unreached:
-  branches of four
-  starvation counters, the scan-mode select of the reset synchronizer, two
+  branches of four starvation counters, the scan-mode select of the reset synchronizer, two
   defaults of state machines, a failure in the cycle of an ABORT, a walker
   step back to idle, and the APB bridge's withdrawn-request path. That path
   needs the request to fall within 3 `clk` cycles of the start of the
