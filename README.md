@@ -141,9 +141,10 @@ Open (listed in signoff/pending where `signoff` judges them):
   340 ps, so every part of the tree has to be shortened. A study on R12's
   placement brought a tree of the gates' own to 386.4 ps and 85.3 ps at SS
   on placement parasitics, not yet in the flow (runs/r11_clock_hang.rst,
-  runs/r12_rebuild.rst, runs/r13_eco_release.rst). On the current RTL's
-  clock tree with placement parasitics, `pclk` meets both limits at every
-  corner (102.6 ps and 41.0 ps at SS).
+  runs/r12_rebuild.rst, runs/r13_eco_release.rst). On run R17's clock tree
+  with placement parasitics, `clk` reaches 448.4 / 92.6 ps at SS and 365.8
+  / 78.6 ps at TT, and `pclk` meets both limits at every corner (115.1 /
+  19.9 ps at SS).
 - The cell count is about twice the 50,000-cell estimate; the storage that
   the plan's buffer depths require dominates.
 - `make signoff` does not run to its end in one invocation from an empty
