@@ -67,16 +67,16 @@ corner, ran on the clock tree stage's database with parasitics estimated
 from the placement (``make check-clock FLOW_BUILD=build/flow LAYOUT=cts
 CLOCK_SPEF= NUM_CORES=2``). Modes func and shift gave the same figures.
 
-=====  =======  =====  ===============  =============  ========  ======
-Clock  Corner   Sinks  Insertion (ps)   Earliest (ps)  Skew (ps)  Result
-=====  =======  =====  ===============  =============  ========  ======
-clk    SS       25,851 448.4            355.8          92.6      fail
-clk    TT       25,851 365.8            287.2          78.6      fail
-clk    FF       25,851 322.6            250.0          72.6      pass
-pclk   SS       93     115.1            95.2           19.9      pass
-pclk   TT       93     94.6             74.3           20.3      pass
-pclk   FF       93     84.7             63.7           21.0      pass
-=====  =======  =====  ===============  =============  ========  ======
+=====  ======  ======  ==============  =============  =========  ======
+Clock  Corner  Sinks   Insertion (ps)  Earliest (ps)  Skew (ps)  Result
+=====  ======  ======  ==============  =============  =========  ======
+clk    SS      25,851  448.4           355.8          92.6       fail
+clk    TT      25,851  365.8           287.2          78.6       fail
+clk    FF      25,851  322.6           250.0          72.6       pass
+pclk   SS      93      115.1           95.2           19.9       pass
+pclk   TT      93      94.6            74.3           20.3       pass
+pclk   FF      93      84.7            63.7           21.0       pass
+=====  ======  ======  ==============  =============  =========  ======
 
 The latest ``clk`` sink is again a write-data store register
 (``u_egress/g_store[6].word[152]``); R12's tree gave 433.9 ps and 78.6 ps
