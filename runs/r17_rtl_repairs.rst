@@ -85,8 +85,28 @@ at SS on the same kind of parasitics.
 Detailed routing
 ================
 
-The routing stage started at 02:00 UTC. Its figures follow in this record
-once it has ended.
+The routing stage started at 02:00 UTC with 12 threads on jemalloc. The
+local CI run (``.ci/run`` with an empty HOME on a clean checkout of commit
+fbc03f9 and a build folder of its own) ran beside its first two passes
+and passed; the router then used up to 3.4 GB of swap. The router's
+passes, as its log gives them, are listed below.
+
+====  ==========  ==========
+Pass  Violations  Time
+====  ==========  ==========
+0     59,023      23 min 22 s
+1     11,159      35 min 26 s
+2     8,667       32 min 24 s
+3     637         18 min 50 s
+4     81          11 min 6 s
+5     24          16 min 35 s
+6     5           8 min 43 s
+====  ==========  ==========
+
+The first pass took 23 min 22 s with a peak of 47.7 GB, against 49 min
+35 s for R16's first pass of the earlier RTL (53,491 violations) on a
+machine of the same kind. The stage had not ended when this record was
+written; its end, and the stages after it, follow in this record.
 
 What was not run
 ================

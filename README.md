@@ -31,7 +31,7 @@ reset of `rst_n` alone.
 
 The layout of the current RTL is run R17 (runs/r17_rtl_repairs.rst), built
 with `make signoff NUM_CORES=12` from an empty build folder and under way
-in its detailed routing. To the global route it reports setup -31.9 ps and
+in its detailed routing, with 5 violations left after seven passes. To the global route it reports setup -31.9 ps and
 hold -11.8 ps at SS and FF on global-route parasitics (R12: -0.4 ps and
 -19.5 ps), no overflow and 59.8% utilization; its worst path now runs from
 the acknowledge queue into a region's live count. This RTL has no routed
