@@ -101,15 +101,40 @@ Pass  Violations  Time
 4     81          11 min 6 s
 5     24          16 min 35 s
 6     5           8 min 43 s
+7     5           5 min 37 s
+8     0           13 min 47 s
 ====  ==========  ==========
 
-The first pass took 23 min 22 s with a peak of 47.7 GB, against 49 min
-35 s for R16's first pass of the earlier RTL (53,491 violations) on a
-machine of the same kind. The stage had not ended when this record was
-written; its end, and the stages after it, follow in this record.
+The stage ended with no violation after 10,347 s (2 h 52 min), and its hold
+repair left 7.5 ps of hold slack on the global route. The first pass took
+23 min 22 s with a peak of 47.7 GB, against 49 min 35 s for R16's first
+pass of the earlier RTL (53,491 violations) on a machine of the same kind.
+
+Finish
+======
+
+The finish stage (fill, extraction, 508 s) reports the routed layout on
+extracted parasitics (R11, the earlier RTL, before its ECO stage: setup
+-74.6 ps, hold -4.4 ps).
+
+=====  ======  ==========  ===============  =========  ==============
+Mode   Corner  Setup (ps)  Setup TNS (ps)   Hold (ps)  Hold TNS (ps)
+=====  ======  ==========  ===============  =========  ==============
+func   SS      -49.8       -809.4           24.5       0.0
+func   FF      214.1       0.0              -2.8       -27.3
+shift  SS      1,503.8     0.0              24.6       0.0
+shift  FF      1,724.5     0.0              -2.8       -27.3
+=====  ======  ==========  ===============  =========  ==============
+
+The worst setup path runs from a region's state (``u_region_table/
+g_row[21].row_state[1]``) into the decide stage's pointer pop
+(``u_decide/pop[1]``), where an AND3x1 drives 23.4 fF of routed wire to a
+slew of 305.6 ps; the next endpoints are ``u_decide/settle_valid`` (-41.9
+ps) and the acknowledge queue's head (-37.4 ps). The ECO stage, which
+repairs slew and setup on the extracted layout, started at 04:36 UTC.
 
 What was not run
 ================
 
-The finish and ECO stages, GDS, views, the project's own checks and the
-sign-off run of this layout have not run yet.
+The ECO stage, GDS, views, the project's own checks and the sign-off run
+of this layout had not ended when this record was written.

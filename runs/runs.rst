@@ -31,7 +31,8 @@ database counts 21,028 um2 the same way). R16 rebuilds R12 on a new machine to t
 detailed routing was stopped after its first pass, so its figures are
 the global route stage's (global-route parasitics), as R12's were there.
 R17 builds the layout of the RTL's third change from an empty build
-folder; its figures are its global route stage's until its routing ends. Area is the standard-cell area with
+folder; its slack and hold are its finish stage's (extracted), its DRC
+count the detailed router's, and its area from global routing. Area is the standard-cell area with
 tap cells; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -52,5 +53,5 @@ R12  r12_rebuild                 ECO, sign-off    -37.3       -0.04        +3.9 
 R13  r13_eco_release             ECO, sign-off    -37.2       -0.04        +3.9      0         0      20,982
 R14  r14_eco2                    ECO round 2      -169.8      -1.66        +2.6      n/a       0      21,036
 R16  r16_new_machine             global route     -0.4        -0.0004      -19.5     0         n/a    20,982
-R17  r17_rtl_repairs             detailed route   -31.9       -0.21        -11.8     0         n/a    21,235
+R17  r17_rtl_repairs             finish           -49.8       -0.81        -2.8      0         0      21,235
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========

@@ -30,8 +30,10 @@ fields of an uncorrectable word, and the APB answer rewritten across a
 reset of `rst_n` alone.
 
 The layout of the current RTL is run R17 (runs/r17_rtl_repairs.rst), built
-with `make signoff NUM_CORES=12` from an empty build folder and under way
-in its detailed routing, with 5 violations left after seven passes. To the global route it reports setup -31.9 ps and
+with `make signoff NUM_CORES=12` from an empty build folder. It routed
+with no violation in 2 h 52 min, and on extracted parasitics before its
+ECO stage it reads setup -49.8 ps at SS and hold -2.8 ps at FF (R11, the
+earlier RTL: -74.6 ps and -4.4 ps); its ECO stage is under way. To the global route it reports setup -31.9 ps and
 hold -11.8 ps at SS and FF on global-route parasitics (R12: -0.4 ps and
 -19.5 ps), no overflow and 59.8% utilization; its worst path now runs from
 the acknowledge queue into a region's live count. This RTL has no routed
