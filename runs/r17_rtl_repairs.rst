@@ -133,6 +133,22 @@ slew of 305.6 ps; the next endpoints are ``u_decide/settle_valid`` (-41.9
 ps) and the acknowledge queue's head (-37.4 ps). The ECO stage, which
 repairs slew and setup on the extracted layout, started at 04:36 UTC.
 
+Sign-off timing before the ECO stage
+====================================
+
+``signoff run --only slack,clocks -v -D layout=final`` on the finish
+stage's layout ran beside the ECO stage. Its slack check (1,669 s) failed
+three of 36 items: setup/func/SS (-49.8 ps, 49 of 53,354 endpoints, -662.4
+ps in all, the path above), which the pending row covers, and
+hold/func/FF and hold/shift/FF (-2.8 ps, 23 endpoints, -27.3 ps in all,
+from a free list's macro address register to its macro), which no row
+covers, so the run fails on them as the narrowed rows intend. Every other
+setup, hold, recovery, pulse-width and period item passed in both modes at
+every corner. The ECO stage's repair, before its routing, reported no
+setup miss and 41 hold misses on nets it had not yet estimated; it moved
+no flip-flop and added no useful-skew buffer, and it split 6 clock nets
+with 35 clock pins over 55 ps at TT.
+
 What was not run
 ================
 
