@@ -143,7 +143,7 @@ ps in all, the path above), which the pending row covers, and
 hold/func/FF and hold/shift/FF (-2.8 ps, 23 endpoints, -27.3 ps in all,
 from a free list's macro address register to its macro), which no row
 covers, so the run fails on them as the narrowed rows intend. Every other
-setup, hold, recovery, pulse-width and period item passed in both modes at
+setup, output, hold, pulse-width and period item passed in both modes at
 every corner. The ECO stage's repair, before its routing, reported no
 setup miss and 41 hold misses on nets it had not yet estimated; it moved
 no flip-flop and added no useful-skew buffer, and it split 6 clock nets
