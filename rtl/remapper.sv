@@ -204,9 +204,9 @@ module remapper
   logic                                replay_take;
   logic                                replay_gap_request;
   logic [4:0]                          park_busy_count;
-  logic [1:0]                          free_valid;
-  logic [1:0][2:0]                     free_bank;
-  logic [1:0][7:0]                     free_set;
+  logic [2:0]                          wake_valid;
+  logic [2:0][2:0]                     wake_bank;
+  logic [2:0][7:0]                     wake_set;
   logic [1:0]                          release_valid;
   logic [1:0][5:0]                     release_region;
 
@@ -393,9 +393,9 @@ module remapper
     .leave_valid        (leave_valid),
     .leave_slot         (leave_slot),
     .allocate_slot      (park_allocate_slot),
-    .free_valid         (free_valid),
-    .free_bank          (free_bank),
-    .free_set           (free_set),
+    .wake_valid         (wake_valid),
+    .wake_bank          (wake_bank),
+    .wake_set           (wake_set),
     .release_valid      (release_valid),
     .release_region     (release_region),
     .writable_vector    (open_vector | drain_vector),
@@ -486,6 +486,11 @@ module remapper
     .count_uncorrectable (request_uncorrectable)
   );
 
+  // A lookup that writes back a retired way wakes the parked writes of its set
+  assign wake_valid[2] = (request_uncorrectable != 2'd0);
+  assign wake_bank[2]  = a_request.bank;
+  assign wake_set[2]   = a_request.set;
+
   // ---------------------------------------------------------------------------
   // Free lists
   // ---------------------------------------------------------------------------
@@ -559,9 +564,9 @@ module remapper
     .swept_vector        (swept_vector),
     .count_uncorrectable (walker_uncorrectable),
     .count_stray         (count_stray),
-    .free_valid          (free_valid),
-    .free_bank           (free_bank),
-    .free_set            (free_set),
+    .wake_valid          (wake_valid[1:0]),
+    .wake_bank           (wake_bank[1:0]),
+    .wake_set            (wake_set[1:0]),
     .media_ack_valid     (media_ack_valid),
     .media_ack_ready     (media_ack_ready),
     .media_ack_tag       (media_ack_tag),

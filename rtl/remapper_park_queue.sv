@@ -23,10 +23,10 @@ module remapper_park_queue
   input  logic [3:0]               leave_slot,
   output logic [3:0]               allocate_slot,
 
-  // Release events
-  input  logic [1:0]               free_valid,
-  input  logic [1:0][2:0]          free_bank,
-  input  logic [1:0][7:0]          free_set,
+  // Release events: a way of the set freed or retired, or the region released
+  input  logic [2:0]               wake_valid,
+  input  logic [2:0][2:0]          wake_bank,
+  input  logic [2:0][7:0]          wake_set,
   input  logic [1:0]               release_valid,
   input  logic [1:0][5:0]          release_region,
   input  logic [MAX_REGIONS-1:0]   writable_vector,
@@ -100,16 +100,18 @@ module remapper_park_queue
     input logic [2:0]       bank,
     input logic [7:0]       set,
     input logic [5:0]       region,
-    input logic [1:0]       free_valid_in,
-    input logic [1:0][2:0]  free_bank_in,
-    input logic [1:0][7:0]  free_set_in,
+    input logic [2:0]       wake_valid_in,
+    input logic [2:0][2:0]  wake_bank_in,
+    input logic [2:0][7:0]  wake_set_in,
     input logic [1:0]       release_valid_in,
     input logic [1:0][5:0]  release_region_in
   );
     logic hit;
     hit = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      hit = hit | (wake_valid_in[e] & (wake_bank_in[e] == bank) & (wake_set_in[e] == set));
+    end
     for (int e = 0; e < 2; e++) begin
-      hit = hit | (free_valid_in[e] & (free_bank_in[e] == bank) & (free_set_in[e] == set));
       hit = hit | (release_valid_in[e] & (release_region_in[e] == region));
     end
     return hit;
@@ -119,8 +121,8 @@ module remapper_park_queue
 
   always_comb begin
     for (int s = 0; s < PARK_SLOTS; s++) begin
-      woken[s] = event_match(slot_bank[s], slot_set[s], slot_region[s], free_valid, free_bank,
-                             free_set, release_valid, release_region)
+      woken[s] = event_match(slot_bank[s], slot_set[s], slot_region[s], wake_valid, wake_bank,
+                             wake_set, release_valid, release_region)
                | (|(ahead[s] & leaving));
     end
   end
@@ -148,8 +150,8 @@ module remapper_park_queue
   assign park_slot  = park_new ? allocate_slot : park_request.park_slot;
 
   // A region that stopped taking writes since the decision frees its write at once
-  assign park_woken = event_match(park_request.bank, park_request.set, park_request.region, free_valid,
-                                  free_bank, free_set, release_valid, release_region)
+  assign park_woken = event_match(park_request.bank, park_request.set, park_request.region, wake_valid,
+                                  wake_bank, wake_set, release_valid, release_region)
                     | ~writable_vector[park_request.region];
 
   always_comb begin

@@ -58,10 +58,10 @@ module remapper_walker
   output logic                              count_uncorrectable,
   output logic                              count_stray,
 
-  // Sets with a freed entry, for the parking queue
-  output logic [1:0]                        free_valid,
-  output logic [1:0][2:0]                   free_bank,
-  output logic [1:0][7:0]                   free_set,
+  // Sets with a way freed or retired, for the parking queue
+  output logic [1:0]                        wake_valid,
+  output logic [1:0][2:0]                   wake_bank,
+  output logic [1:0][7:0]                   wake_set,
 
   // Media acknowledges
   input  logic                              media_ack_valid,
@@ -758,12 +758,13 @@ module remapper_walker
     end
   end
 
-  assign free_valid[0] = ack_fire;
-  assign free_bank[0]  = head.bank;
-  assign free_set[0]   = head.set;
-  assign free_valid[1] = fire & (intent_action == ACTION_FREE);
-  assign free_bank[1]  = work_bank;
-  assign free_set[1]   = work_set;
+  // A write parked on a way waits for the way to be freed or retired
+  assign wake_valid[0] = ack_fire;
+  assign wake_bank[0]  = head.bank;
+  assign wake_set[0]   = head.set;
+  assign wake_valid[1] = fire & ((intent_action == ACTION_FREE) | (intent_action == ACTION_RETIRE));
+  assign wake_bank[1]  = work_bank;
+  assign wake_set[1]   = work_set;
 
   // ---------------------------------------------------------------------------
   // Copy slot table
