@@ -2316,6 +2316,8 @@ module remapper_tb;
       case_walker_retires_freed_word();
       case_uncorrectable_freed_word_abort();
       case_uncorrectable_freed_word_commit();
+      case_parked_write_on_retired_way(0, 42);
+      case_parked_write_on_retired_way(1, 43);
       drain("cases");
       check_regions(0, 3);
       check_counters(0, 1000, 0, "cases");
@@ -3746,6 +3748,84 @@ module remapper_tb;
       release_copies(0, lines, writes, "after region 0's copy-back");
       read_back(z, token(w), "Z after the walker retired its way");
       expect_uncorrectable(0, "after the READ of Z");
+      end_test();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: a write parked on a way that is then retired
+    // -------------------------------------------------------------------------
+
+    // Region q's entry of X is written with a single-bit error and q is held
+    // in PTR. Region r's write of X parks on that entry, and the write-back of
+    // its correction is written with a double-bit error. The way is then
+    // retired, by the walker once q is COMMITTED or by a READ of X. The set
+    // holds a RETIRED and an INVALID way, so the parked write must be looked
+    // up again and take a new shadow line, and r must pass DRAIN after its
+    // COMMIT. Nothing but the retirement can wake the write.
+    task case_parked_write_on_retired_way(input bit by_read, input int set);
+      int        q = model.num_regions - (by_read ? 4 : 2);
+      int        r = q + 1;
+      bit [39:0] x = line_at(7, set, 29'h0E8);
+      bit [39:0] none[$];
+      bit [15:0] ignored[$];
+      bit [15:0] w;
+      bit [15:0] parked;
+      bit [15:0] read;
+      bit [31:0] count;
+      int        start;
+      begin_test(by_read ? "parked_write_on_retired_way_read" : "parked_write_on_retired_way_walker");
+      reg_write(REG_CORRECTED_COUNT, 0);
+      write_bad_entry(q, none, x, inject_value(code_position(5)), ignored, w);
+      commit_held(q);
+      verify_status(q, PTR, 0, 1, "with q's PTR_WRITE held");
+
+      // r parks on q's entry
+      reg_write(REG_ECC_INJECT, tag_error());
+      open_region(r);
+      parked = post(HOST_REGION_WRITE, x, r);
+      wait_cycles(REPLAY_BOUND);
+      expect_read(REG_ECC_INJECT, 0, 32'h7F7F, "ECC_INJECT after the lookup of r's write");
+      expect_read(REG_CORRECTED_COUNT, 1, 32'hFFFF, "CORRECTED_COUNT after the lookup of r's write");
+      expect_uncorrectable(0, "with r's write parked");
+      verify(accepted(parked) >= 0 && left(parked) < 0, "r's write of X was not held parked on q's entry");
+      verify_status(r, OPEN, 0, 0, "with r's write parked");
+      verify_status(q, PTR, 0, 1, "with r's write parked");
+
+      // The replay can reach the media before UNCORR_COUNT can be read, so
+      // the model is told of the retirement before its cause.
+      model.retire_way(x);
+      if (by_read) begin
+        read = post(HOST_READ, x);
+        wait_left(read, 200, "READ of X");
+        verify(route(read) == x, $sformatf("READ of X left to %h, expected home", route(read)));
+        wait_left(parked, REPLAY_BOUND, "r's write of X after the READ");
+        expect_uncorrectable(1, "after the READ of X");
+        media.hold_pointers[q] = 0;
+        wait_pointer_acked(q, 200);
+      end else begin
+        media.hold_pointers[q] = 0;
+        wait_pointer_acked(q, 200);
+        start = cycle;
+        do reg_read(REG_UNCORR_COUNT, count);
+        while (count == 0 && cycle - start <= PASS_BOUND);
+        expect_uncorrectable(1, "after the walker read X's set");
+        wait_walked_idle(q, "after q's commit");
+      end
+
+      // r's write of X is copied home within one pass of r's commit
+      if (pointer_left_at.exists(r)) pointer_left_at.delete(r);
+      verify(left(parked) >= 0, "r's write of X was still parked at r's commit");
+      commit_region(r);
+      wait_state(r, IDLE, PASS_BOUND, "after r's commit");
+      verify_status(r, IDLE, 0, 0, "after r's commit");
+      if (by_read) wait_walked_idle(q, "after q's commit");
+      verify(pointer_left_at.exists(r), $sformatf("no PTR_WRITE of region %0d after its commit", r));
+      verify(left(parked) >= 0 && is_shadow(route(parked)) && route(parked) != route(w),
+             $sformatf("r's write of X left to %h, expected a shadow line other than q's %h", route(parked), route(w)));
+      verify(copy_left_at.exists(x), "r's line X was not copied home");
+      read_back(x, token(parked), "X after r's copy-back");
+      expect_uncorrectable(0, "after r's copy-back");
+      expect_all_idle(test_name);
       end_test();
     endtask
 
