@@ -399,8 +399,9 @@ no entry, no INVALID way, none waitable                  r FAILED
 
 A parked write keeps its place and its write data. It is looked up again,
 through a one-cycle gap at the ingress, when an entry of its set is freed,
-when an earlier parked write of its set leaves the queue, or when its region
-leaves OPEN and DRAIN for FAILED or ABORTING. Writes of one region to one set
+when a way of its set is retired (8.4), when an earlier parked write of its
+set leaves the queue, or when its region leaves OPEN and DRAIN for FAILED or
+ABORTING. Writes of one region to one set
 are looked up again in the order in which they were accepted. A write never
 parks behind another region's parked write, because that region may be in
 DRAIN and waiting for the write. A released write keeps its slot and its

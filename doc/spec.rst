@@ -148,11 +148,13 @@ two decoded entries.
 
 In a cycle in which A holds a request of bank b that forms an update, the
 A-slot of bank b carries that update. In any other cycle it may carry one side
-update: a copy acknowledge (entry INVALID) or the walker (COPYING or INVALID).
+update: a copy acknowledge (entry INVALID) or the walker (COPYING, INVALID or
+RETIRED).
 A side update that finds the slot taken waits. A request in C sees a side
 update of its own cycle through the same merge as the A-stage update. A write
-that A parks in the cycle in which a side update frees an entry of its set is
-released at once, so it never waits for a free that has already happened.
+that A parks in the cycle in which a side update frees or retires a way of its
+set is released at once, so it never waits for a free that has already
+happened.
 Copy acknowledges wait in a two-entry queue, with ``media_ack_ready`` low while
 it is full.
 
@@ -254,8 +256,9 @@ write-data entry and stamp of one write, and is keyed by bank and set. A
 parked write keeps its write-data entry.
 
 A parked write is looked up again, through a one-cycle gap at the ingress,
-when an entry of its set is freed, when an earlier parked write of its set
-leaves the queue, or when its region leaves OPEN and DRAIN for FAILED or
+when an entry of its set is freed, when a way of its set is retired by the
+walker or by a lookup's write-back in A, when an earlier parked write of its
+set leaves the queue, or when its region leaves OPEN and DRAIN for FAILED or
 ABORTING. It then passes the whole pipeline again and may park again. Writes
 of one set are looked up again in acceptance order. The outcomes are those of
 the Remapper interface specification, section 8.3.
@@ -865,7 +868,7 @@ command's valid does not mask. The function is unchanged, since the fields
 are read only with the command's valid; the reset takes 45 flip-flops of
 the bridge from the unknown state to zero.
 
-The third change repairs three defects, each shown by a failing bench case.
+The third change repairs four defects, each shown by a failing bench case.
 
 - Side updates. A copy acknowledge or a walker update waits for room in its
   bank's update buffer, which region writes kept full, since the 16-cycle
@@ -891,6 +894,13 @@ The third change repairs three defects, each shown by a failing bench case.
   alone, and writes its answer only as the acknowledge rises (Remapper
   interface specification, section 11.1). No flip-flop is added to the
   netlist.
+- Parked writes on a retired way. The parking queue released the writes of
+  a set only when a way of the set was freed, so a region write parked on
+  an entry that a double-bit error then made uncorrectable waited for ever
+  once the walker or a lookup retired the way, and its region stayed in
+  DRAIN. A retirement by the walker or by a lookup's write-back in A now
+  releases the parked writes of its set (section 4.1). No flip-flop is
+  added.
 
 The floorplan fixes the outline below at the freeze, together with the macro
 placement and the pin sides of section 10.
