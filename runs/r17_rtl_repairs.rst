@@ -153,4 +153,9 @@ What was not run
 ================
 
 The ECO stage, GDS, views, the project's own checks and the sign-off run
-of this layout had not ended when this record was written.
+of this layout never ended. The session that ran them stopped during the
+ECO stage's routing, and the next one started on a new machine with an
+empty cache. The clocks check of the sign-off run above had not ended
+either, so its item names were not seen. The RTL then gained one more
+repair (parked writes on a retired way), and its layout is run R18, so R17
+is not taken further.

@@ -23,21 +23,20 @@ the walker (green), region table (brown) and parking queue (pink).
 The design is **not signed off**. The RTL was frozen at commit ed4a347 and
 has had three changes since, each with its reason (doc/spec.rst section
 14), together with a synthesis setting that keeps the RTL's register names
-(flow/synth_names.tcl). The third change, merged at commit 1971d4b,
-repairs three defects that failing bench cases showed: side updates that
-region writes could keep waiting for buffer room, live counts moved by the
-fields of an uncorrectable word, and the APB answer rewritten across a
-reset of `rst_n` alone.
+(flow/synth_names.tcl). The third change, merged at commits 1971d4b and
+c1de842, repairs four defects that failing bench cases showed: side
+updates that region writes could keep waiting for buffer room, live counts
+moved by the fields of an uncorrectable word, the APB answer rewritten
+across a reset of `rst_n` alone, and region writes parked on a way that a
+double-bit error then retired, which were never looked up again.
 
-The layout of the current RTL is run R17 (runs/r17_rtl_repairs.rst), built
-with `make signoff NUM_CORES=12` from an empty build folder. It routed
-with no violation in 2 h 52 min, and on extracted parasitics before its
-ECO stage it reads setup -49.8 ps at SS and hold -2.8 ps at FF (R11, the
-earlier RTL: -74.6 ps and -4.4 ps); its ECO stage is under way. To the global route it reports setup -31.9 ps and
-hold -11.8 ps at SS and FF on global-route parasitics (R12: -0.4 ps and
--19.5 ps), no overflow and 59.8% utilization; its worst path now runs from
-the acknowledge queue into a region's live count. This RTL has no routed
-layout and no sign-off run yet.
+The layout of the current RTL (commit c1de842) is run R18
+(runs/r18_parked_retire.rst), started with `make signoff NUM_CORES=12`
+from an empty build folder. It is under way. Run R17 laid out the RTL
+without the last repair (runs/r17_rtl_repairs.rst): it routed with no
+violation in 2 h 52 min and read setup -49.8 ps at SS and hold -2.8 ps
+at FF on extracted parasitics before its ECO stage, which did not finish.
+This RTL has no routed layout and no sign-off run yet.
 
 The latest whole sign-off run, R13's (runs/r13_eco_release.rst), is of the
 RTL before the third change, on the ECO layout of commit cfc8787. It ended
@@ -99,9 +98,10 @@ Closed:
   below. Cases that fail on the RTL before the third change cover each of
   its repairs: side updates under back-to-back region writes of their bank
   (`test=review3`), live counts and copies after double-bit errors
-  (`test=cases`), and a read swept across resets of `rst_n` alone, with an
-  assertion that the APB answer holds until the APB domain has taken or
-  abandoned it (`test=resets`).
+  (`test=cases`), region writes parked on a way that the walker or a read
+  then retires (`test=cases`), and a read swept across resets of `rst_n`
+  alone, with an assertion that the APB answer holds until the APB domain
+  has taken or abandoned it (`test=resets`).
 - Constraints for `func` and `shift`, the build-time macro list without
   `fakeram_256x128`, scan chains in both clock domains stitched by location
   within clock-gate groups, with `[[inserted]]` entries, and the clock-domain
@@ -119,7 +119,7 @@ Closed:
   and `pclk` at SS, TT and FF in both modes.
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Layout and sign-off of the current RTL: run R17 is under way (above).
+- Layout and sign-off of the current RTL: run R18 is under way (above).
   Every layout figure in the table is of the RTL before the third change.
 - Setup after routing (sign-off `slack`, item setup/func/SS): -37.2 ps on
   4 endpoints on R13's ECO layout, from the walker's acknowledge entry
@@ -156,12 +156,6 @@ Open (listed in signoff/pending where `signoff` judges them):
   goes on from the last stage that ended. Detailed routing needs Debian's
   libjemalloc2, which the flow preloads where it is installed, and a swap
   file on a 48 GB machine (runs/r16_new_machine.rst).
-- A region write parked on an entry that a double-bit error then retires is
-  not looked up again until another entry of its set is freed or its region
-  leaves OPEN and DRAIN, so a region in DRAIN can wait for it for ever. The
-  region protocol model shows this deadlock when an error may strike while a
-  write is parked, and checks the rest of the protocol with errors only
-  while none is (model/README.rst).
 - A region whose count a lost entry holds above zero returns to IDLE only
   at the end of a whole walker pass (1,250 to 4,200 cycles in the bench's
   cases), and a copy outstanding since a pass's start holds back the end of
