@@ -25,4 +25,9 @@ export ASAP7_USE_VT            = LVT SLVT RVT
 # The SDC builds its period from ps, so ABC gets it directly
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 
+# Adders go to ABC with the rest of the logic. The platform's map makes
+# ripple chains of FAx1 cells, and a region's 12-bit live count then took
+# about 500 ps of the 1,111 ps cycle on the worst path.
+export ADDER_MAP_FILE          =
+
 include $(MACRO_LIST)
