@@ -23,10 +23,11 @@ const
 -- Rule choices. The values below are the ones the model passes with, and the
 -- flow flips each one to show the failure that it prevents.
 
-  PARK_BEHIND_OWN_ONLY : true;
-  HOLD_REPLAY_IN_QUEUE : true;
-  ABORT_WAITS_INFLIGHT : true;
+  PARK_BEHIND_OWN_ONLY  : true;
+  HOLD_REPLAY_IN_QUEUE  : true;
+  ABORT_WAITS_INFLIGHT  : true;
   PASS_WAITS_OLD_COPIES : true;
+  RELEASE_ON_RETIRE     : true;
 
   PHYS_LINES   : LINES + POINTERS + 1 + REGIONS;
   DISCARD_LINE : LINES + POINTERS;
@@ -163,8 +164,8 @@ begin
   parkCount := parkCount + 1;
 end;
 
--- Every line of the model falls in one set, so a freed entry or a write
--- leaving the queue releases every write that is still waiting.
+-- Every line of the model falls in one set, so a freed entry, a retired way
+-- or a write leaving the queue releases every write that is still waiting.
 procedure ReleaseSet();
 begin
   for i : 0..PARK_SLOTS-1 do
@@ -743,12 +744,12 @@ end;
 
 -- A double-bit error retires the way with no change of any count. The entry
 -- of a LIVE way is lost and its line reads its home line. A COPYING way's
--- copy is still outstanding and completes from its slot. The error strikes
--- only while no write is parked, because a write parked on the lost entry
--- is never released.
+-- copy is still outstanding and completes from its slot. The writes parked
+-- on the set are released, because a write parked on the lost entry would
+-- otherwise wait for an entry that is never freed.
 ruleset w : Way do
   rule "double-bit error retires a way"
-    retiresLeft > 0 & Holds(w) & parkCount = 0
+    retiresLeft > 0 & Holds(w)
   ==>
   begin
     retiresLeft := retiresLeft - 1;
@@ -756,7 +757,19 @@ ruleset w : Way do
       lost[table[w].line] := true;
     end;
     table[w].state := RETIRED;
+    if RELEASE_ON_RETIRE then
+      ReleaseSet();
+    end;
   end;
+end;
+
+-- The error may never come. Giving up the budget leaves a state in which it
+-- cannot, so a deadlock that only the error would break is still reported.
+rule "no further double-bit error"
+  retiresLeft > 0
+==>
+begin
+  retiresLeft := 0;
 end;
 
 -- ---------------------------------------------------------------------------

@@ -48,7 +48,8 @@ check region_protocol "$MODEL_DIR/region_protocol.m" pass stuck || status=1
 check lookup_pipeline "$MODEL_DIR/lookup_pipeline.m" pass stuttering || status=1
 
 if [ "${1:-}" = --variants ]; then
-    for choice in PARK_BEHIND_OWN_ONLY HOLD_REPLAY_IN_QUEUE ABORT_WAITS_INFLIGHT PASS_WAITS_OLD_COPIES; do
+    for choice in PARK_BEHIND_OWN_ONLY HOLD_REPLAY_IN_QUEUE ABORT_WAITS_INFLIGHT \
+                  PASS_WAITS_OLD_COPIES RELEASE_ON_RETIRE; do
         sed "s/^\( *$choice *:\) true;/\1 false;/" "$MODEL_DIR/region_protocol.m" \
             > "$BUILD_DIR/region_protocol.$choice.m"
         check "region_protocol.$choice" "$BUILD_DIR/region_protocol.$choice.m" fail stuck \
