@@ -1,0 +1,50 @@
+..  ===========================================================================
+..  r19_abc_adders.rst: layout of the RTL with every repair (R19)
+..  ===========================================================================
+
+=============================================================
+R19: layout of the RTL with every repair, adders mapped by ABC
+=============================================================
+
+Run R19 lays out the RTL of commit c1de842, whose third change after the
+freeze carries all four repairs (Remapper specification, section 14),
+with synthesis leaving adders to ABC (``ADDER_MAP_FILE`` empty), the fix
+that run R18's placement called for. It was started with ``make signoff
+NUM_CORES=12`` at 16:23 UTC on 2026-12-29, with stage inputs equal to commit a8013e3,
+on a machine of 15 cores and 47 GB with a 32 GB swap file, from the
+build folder that R18 had left (no stage of R18 had the same inputs, so
+every stage ran again). Bench, coverage and mutant runs and a local CI run
+(two to eight threads) went on beside its first stages.
+
+Stages to the clock tree
+========================
+
+The stages are listed below with R18's figures where they differ.
+
+==============  ========  ==================================================
+Stage           Time      Figures
+==============  ========  ==================================================
+synth           318 s     115,827 cells in Yosys's count, 16,394 um2 of
+                          standard cells, no FAx1 or HAxp5 (R18: 113,492
+                          cells, 16,205 um2)
+floorplan       23 s      utilization 52.5% (R18: 52.2%)
+pdn             67 s
+scan            25 s
+place           77 s
+stitch          85 s
+repair          249 s     setup repair from -605.6 ps to 0.0 ps (R18:
+                          -918.0 ps to -167.2 ps in 410 s); utilization
+                          57.4%
+dplace          122 s     setup -1.7 ps, TNS -4.7 ps, hold -14.3 ps at FF
+                          (R18: -169.0 ps; R17: -17.7 ps)
+cts             839 s     7,311 registers on the ungated tree at a mean
+                          arrival of 377.8 ps; 93 and 66 pins moved; the
+                          registers 390.2 ps after the trunk; setup -9.1 ps
+                          at SS (R18: -195.1 ps), hold -35.0 ps at FF
+                          before the stage's own hold repair; utilization
+                          59.6%
+==============  ========  ==================================================
+
+The live count's update, R18's worst path, no longer leads: with the
+adders mapped for delay the repair stage met setup on placement
+parasitics, for 1.2% more standard-cell area than R18's netlist.

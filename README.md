@@ -30,12 +30,16 @@ moved by the fields of an uncorrectable word, the APB answer rewritten
 across a reset of `rst_n` alone, and region writes parked on a way that a
 double-bit error then retired, which were never looked up again.
 
-The layout of the current RTL (commit c1de842) is run R18
-(runs/r18_parked_retire.rst), started with `make signoff NUM_CORES=12`
-from an empty build folder. It is under way. Run R17 laid out the RTL
-without the last repair (runs/r17_rtl_repairs.rst): it routed with no
-violation in 2 h 52 min and read setup -49.8 ps at SS and hold -2.8 ps
-at FF on extracted parasitics before its ECO stage, which did not finish.
+The layout of the current RTL (commit c1de842) is run R19
+(runs/r19_abc_adders.rst), built with `make signoff NUM_CORES=12` from
+stage inputs equal to commit a8013e3, which leaves adders to ABC in
+synthesis. It is under way; after its clock tree it reads setup -9.1 ps at
+SS on placement parasitics. Run R18 (runs/r18_parked_retire.rst), with
+the platform's adder map, was stopped after its clock tree at -195.1 ps,
+where a region's live count was a ripple chain of full adders. Run R17
+laid out the RTL without the last repair (runs/r17_rtl_repairs.rst): it
+routed with no violation and read setup -49.8 ps at SS and hold -2.8 ps at
+FF on extracted parasitics before its ECO stage, which did not finish.
 This RTL has no routed layout and no sign-off run yet.
 
 The latest whole sign-off run, R13's (runs/r13_eco_release.rst), is of the
@@ -119,7 +123,7 @@ Closed:
   and `pclk` at SS, TT and FF in both modes.
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Layout and sign-off of the current RTL: run R18 is under way (above).
+- Layout and sign-off of the current RTL: run R19 is under way (above).
   Every layout figure in the table is of the RTL before the third change.
 - Setup after routing (sign-off `slack`, item setup/func/SS): -37.2 ps on
   4 endpoints on R13's ECO layout, from the walker's acknowledge entry
