@@ -48,3 +48,18 @@ cts             839 s     7,311 registers on the ungated tree at a mean
 The live count's update, R18's worst path, no longer leads: with the
 adders mapped for delay the repair stage met setup on placement
 parasitics, for 1.2% more standard-cell area than R18's netlist.
+
+Global route
+============
+
+The global route stage (1,596 s) split 84 and then 27 clock nets over the
+slew limit, left 71 clock nets over 65 ps on its estimate, and ended with
+no overflow at 59.8% utilization. Its hold repair took the fast corner
+from -36.5 ps to -4.0 ps with 17 buffers, and its setup repair then took
+SS from -143.7 ps to +11.9 ps (1,867 endpoints, 2,274 cells resized, 139
+buffers). After both it reports setup +10.4 ps and hold -44.3 ps (R17:
+-31.9 ps and -11.8 ps). The hold miss is a scan shift path between two
+walker copy slots (``u_walker/g_copy[42].set[3]`` to
+``u_walker/g_copy[32].set[0]/SI``), whose capture clock arrives 110.7 ps
+after its launch clock; the routing stage repairs hold again before the
+detailed router starts.
