@@ -63,3 +63,52 @@ walker copy slots (``u_walker/g_copy[42].set[3]`` to
 ``u_walker/g_copy[32].set[0]/SI``), whose capture clock arrives 110.7 ps
 after its launch clock; the routing stage repairs hold again before the
 detailed router starts.
+
+Detailed routing
+================
+
+The routing stage's hold repair on the global route inserted 38 buffers
+and left hold at +0.6 ps and setup at -20.3 ps. The detailed router's
+passes, with 12 threads on jemalloc, are listed below.
+
+====  ==========  ==========
+Pass  Violations  Time
+====  ==========  ==========
+0     42,587      22 min 36 s
+1     9,183       33 min 2 s
+2     7,741       29 min 41 s
+3     371         17 min 14 s
+4     43          6 min 42 s
+5     0           5 min 47 s
+====  ==========  ==========
+
+The stage ended with no violation after 7,313 s (2 h 2 min; the router
+itself 1 h 55 min, R17: 2 h 52 min), with a peak of 47.7 GB in the first
+pass.
+
+Finish
+======
+
+The finish stage (fill, extraction, 626 s) reports the routed layout on
+extracted parasitics (R17 before its ECO stage: setup -49.8 ps, hold -2.8
+ps).
+
+=====  ======  ==========  ===============  =========  ==============
+Mode   Corner  Setup (ps)  Setup TNS (ps)   Hold (ps)  Hold TNS (ps)
+=====  ======  ==========  ===============  =========  ==============
+func   SS      -39.8       -453.4           11.7       0.0
+func   FF      161.7       0.0              -4.9       -20.4
+shift  SS      1,625.7     0.0              -32.6      -32.6
+shift  FF      1,790.0     0.0              -25.0      -50.3
+=====  ======  ==========  ===============  =========  ==============
+
+The worst setup paths run from the media acknowledge tag
+(``media_ack_tag[0]``) into the walker's acknowledge queue
+(``u_walker/ack_entry[0][9]``). The input's budget counts from the clock
+tree's latency at the ports (439.0 ps), while the capturing flip-flop's
+clock arrives at 316.5 ps, so 122.5 ps of the path is lost to the tree.
+The worst hold miss in mode func is a table bank's macro address
+(``u_bank[0]/macro_addr[0]`` to its macro, -3.4 ps at FF), and in mode
+shift an input into ``u_walker/commit_now_region[2]``. The ECO stage
+repairs setup and hold in both modes on this layout, and gives a later
+clock to flip-flops that still miss setup where their outputs have slack.
