@@ -33,14 +33,17 @@ double-bit error then retired, which were never looked up again.
 The layout of the current RTL (commit c1de842) is run R19
 (runs/r19_abc_adders.rst), built with `make signoff NUM_CORES=12` from
 stage inputs equal to commit a8013e3, which leaves adders to ABC in
-synthesis. It is under way; after its clock tree it reads setup -9.1 ps at
-SS on placement parasitics. Run R18 (runs/r18_parked_retire.rst), with
-the platform's adder map, was stopped after its clock tree at -195.1 ps,
-where a region's live count was a ripple chain of full adders. Run R17
-laid out the RTL without the last repair (runs/r17_rtl_repairs.rst): it
-routed with no violation and read setup -49.8 ps at SS and hold -2.8 ps at
-FF on extracted parasitics before its ECO stage, which did not finish.
-This RTL has no routed layout and no sign-off run yet.
+synthesis. It routed with no violation in 2 h 2 min, and on extracted
+parasitics before its ECO stage it reads setup -39.8 ps at SS in mode func
+(49 endpoints, from `media_ack_tag` into the walker's acknowledge queue)
+and hold -4.9 ps at FF in func and -32.6 ps in shift. Its ECO stage is
+under way: its repair left no setup miss and 101 hold misses on nets not
+yet estimated, and split 31 clock nets over the slew limit at TT. Run R18
+(runs/r18_parked_retire.rst), with the platform's adder map, was stopped
+after its clock tree at -195.1 ps, where a region's live count was a
+ripple chain of full adders. Run R17 laid out the RTL without the last
+repair (runs/r17_rtl_repairs.rst) and did not finish its ECO stage. This
+RTL has no sign-off run yet.
 
 The latest whole sign-off run, R13's (runs/r13_eco_release.rst), is of the
 RTL before the third change, on the ECO layout of commit cfc8787. It ended
@@ -51,7 +54,8 @@ own checks the clock tree check failed at SS. The layout rows of the table
 below are that run's unless another is named.
 
 The function figures come from the checks of `make test` (lock, design,
-bench, coverage, mutants) on commit dfa51da.
+bench, coverage, mutants) on commit fac85f0, whose RTL is that of
+c1de842.
 runs/runs.rst lists every layout run with its record.
 
 Targets against measured results are listed below.
@@ -60,7 +64,7 @@ Targets against measured results are listed below.
 |---|---|---|---|
 | acceptance, spread traffic | 100% | 100.00% | bench `test=workload`, `make test` |
 | read latency, no bank conflict | at most 8 cycles | 7 | bench `test=workload` |
-| testbench runs | all pass | 12 of 12 (16 items), 14.7 s of simulation | `make test` |
+| testbench runs | all pass | 12 of 12 (16 items), 22.7 s of simulation beside a layout run | `make test` |
 | line and branch coverage | 90% | 99.3% / 97.8% | `make test` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (2 more proved equivalent) | `make test` |
 | RTL against the routed netlist | every register equal | R13 ECO netlist (as R12's): 25,713 registers and 614 outputs proved equal (64 of 79,217 points on 20,000 random cycles) | runs R12, R13, sign-off `rtl` |
