@@ -83,7 +83,7 @@ Targets against measured results are listed below.
 | no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | runs R12, R13, `scripts/check_no_256x128.tcl` |
 | scan chains | every chain shifts | 8 of 8 on the ECO netlist (R10, R11: on their final netlists) | runs R13, R12, R10, R11, `scripts/scan_shift_sim.sh` |
 | control outputs known after reset | no X | none on the ECO netlist (R11: none; R10: STATUS bits 1:0 unknown, four-state pessimism, before the RTL reset them) | runs R13, R12, R11, R10, `scripts/four_state_sim.sh` |
-| cells | about 50,000 (estimate) | 112,969 after synthesis, 131,989 after the ECO stage (without tap and fill cells) | runs R11, R12 |
+| cells | about 50,000 (estimate) | R19: 115,827 after synthesis, 136,244 routed before the ECO stage; R11 and R12: 112,969 and 131,989 after the ECO stage (without tap and fill cells) | runs R19, R11, R12 |
 | global routing overflow | none | none | run R12 |
 | detailed routing violations | none | routing stage: none after 8 passes (4 h 6 min, 12 threads, R12); ECO stage: none after 7 passes of its second attempt (R13; R12: 2,397) | runs R12, R13 |
 | routing (sign-off) | no open or short | none on the ECO layout | runs R13, R12, sign-off `routing` |
