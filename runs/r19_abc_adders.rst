@@ -112,3 +112,29 @@ The worst hold miss in mode func is a table bank's macro address
 shift an input into ``u_walker/commit_now_region[2]``. The ECO stage
 repairs setup and hold in both modes on this layout, and gives a later
 clock to flip-flops that still miss setup where their outputs have slack.
+
+ECO stage
+=========
+
+The ECO stage started at 19:42 UTC. Its repair, on the extracted layout,
+found 49 setup, 16 hold and 22 slew, capacitance or fan-out misses and 31
+clock nets over 55 ps at TT. It moved no flip-flop and added no
+useful-skew buffer, since setup repair alone cleared every setup miss,
+split the 31 clock nets and touched 317 cells, and then reported no setup
+or electrical miss and 101 hold misses on nets whose wires it had
+destroyed and not yet estimated. The first routing attempt reached 1,380
+violations after its second pass and stopped with DRT-1231 (no access
+point for ``u_bank[7]/g_entry[1].entry[75]/D``, a pin of a net the
+repair had not touched); the second attempt, with that net's wires
+destroyed as well, started at 20:45 UTC and ended its first pass with
+5,115 violations at 21:40 UTC.
+
+What was not run
+================
+
+When this record was written the ECO stage's second routing attempt was
+still running. GDS, views, the project's own checks (the clock tree check
+of both clocks at every corner and mode among them) and the sign-off run
+of this layout had not been run, so the item names of the sign-off
+``clocks`` check and the figures that the pending rows need are still to
+be read from that run.
