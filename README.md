@@ -158,8 +158,11 @@ Open (listed in signoff/pending where `signoff` judges them):
 - The cell count is about twice the 50,000-cell estimate; the storage that
   the plan's buffer depths require dominates.
 - `make signoff` does not run to its end in one invocation from an empty
-  build folder within the 8 hours a job may run here: detailed routing took
-  4 h 6 min on 12 threads (R12) and the ECO stage 2 h 18 min (R13). The
+  build folder within the 8 hours a job may run here: in run R19 the stages
+  to the global route took 57 min, detailed routing 2 h 2 min on 12
+  threads and the finish stage 10 min, and its ECO stage was still routing
+  after 2 h (R13's took 2 h 18 min), ahead of a sign-off run of about 1 h
+  40 min. The
   stages are kept by the content of their inputs, so a second invocation
   goes on from the last stage that ended. Detailed routing needs Debian's
   libjemalloc2, which the flow preloads where it is installed, and a swap
