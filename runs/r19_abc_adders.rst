@@ -126,13 +126,23 @@ destroyed and not yet estimated. The first routing attempt reached 1,380
 violations after its second pass and stopped with DRT-1231 (no access
 point for ``u_bank[7]/g_entry[1].entry[75]/D``, a pin of a net the
 repair had not touched); the second attempt, with that net's wires
-destroyed as well, started at 20:45 UTC and ended its first pass with
-5,115 violations at 21:40 UTC.
+destroyed as well, started at 20:45 UTC, ended its first pass with 5,115
+violations at 21:40 UTC and stopped with DRT-1231 on two more pins that
+the repair had not touched (``u_free[0].u_list/read_word[3]/SI`` and
+``u_egress/g_internal[1].fields[53]/SI``). The third and last attempt,
+with the wires of all three nets destroyed, started at about 22:05 UTC.
+Each attempt's first pass takes 25 to 55 minutes, because the router
+starts again from every wire of the 625 destroyed nets, and each attempt
+so far has found pins without access points that the one before had not
+reported. Should the third attempt stop the same way, the stage fails;
+destroying the wires of every net on a cell beside a moved or added cell
+before the first attempt, rather than one net at each stop, is the next
+change to the ECO routing.
 
 What was not run
 ================
 
-When this record was written the ECO stage's second routing attempt was
+When this record was written the ECO stage's third routing attempt was
 still running. GDS, views, the project's own checks (the clock tree check
 of both clocks at every corner and mode among them) and the sign-off run
 of this layout had not been run, so the item names of the sign-off

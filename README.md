@@ -38,7 +38,10 @@ parasitics before its ECO stage it reads setup -39.8 ps at SS in mode func
 (49 endpoints, from `media_ack_tag` into the walker's acknowledge queue)
 and hold -4.9 ps at FF in func and -32.6 ps in shift. Its ECO stage is
 under way: its repair left no setup miss and 101 hold misses on nets not
-yet estimated, and split 31 clock nets over the slew limit at TT. Run R18
+yet estimated, and split 31 clock nets over the slew limit at TT. Its
+first two routing attempts stopped with DRT-1231 on pins without an
+access point, each on nets that the repair had not touched, and the third
+and last attempt was running when this was written. Run R18
 (runs/r18_parked_retire.rst), with the platform's adder map, was stopped
 after its clock tree at -195.1 ps, where a region's live count was a
 ripple chain of full adders. Run R17 laid out the RTL without the last
