@@ -142,9 +142,10 @@ change to the ECO routing.
 What was not run
 ================
 
-When this record was written the ECO stage's third routing attempt was
-still running. GDS, views, the project's own checks (the clock tree check
-of both clocks at every corner and mode among them) and the sign-off run
-of this layout had not been run, so the item names of the sign-off
-``clocks`` check and the figures that the pending rows need are still to
-be read from that run.
+The machine was shut down while the third routing attempt of the ECO
+stage was in its first pass, and the build folder was lost with it, so
+the run has no ECO layout. GDS, views, the project's own checks (the
+clock tree check of both clocks at every corner and mode among them) and
+the sign-off run of this layout were not run. Run R20 builds the same
+stage inputs again, with the ECO stage's rerouting widened to the cells
+beside the changed ones.

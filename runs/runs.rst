@@ -36,8 +36,10 @@ count the detailed router's, and its area from global routing. R18 builds
 the layout of the RTL with the third change's last repair and was stopped
 in its global route stage; its figures are its clock tree stage's
 (placement parasitics), and its area is counted there. R19 builds the
-same RTL with adders mapped by ABC; its figures are those of the last
-stage it reached, as its row says. Area is the standard-cell area with
+same RTL with adders mapped by ABC; its machine was shut down during the
+third routing attempt of its ECO stage, so its figures are its finish
+stage's (extracted; hold is shift mode's at SS), its DRC count the
+detailed router's, and its area from global routing. Area is the standard-cell area with
 tap cells; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -60,5 +62,5 @@ R14  r14_eco2                    ECO round 2      -169.8      -1.66        +2.6 
 R16  r16_new_machine             global route     -0.4        -0.0004      -19.5     0         n/a    20,982
 R17  r17_rtl_repairs             finish           -49.8       -0.81        -2.8      0         0      21,235
 R18  r18_parked_retire           clock tree       -195.1      -66.63       +5.4      n/a       n/a    21,007
-R19  r19_abc_adders              clock tree       -9.1        -0.05        -35.0     n/a       n/a    21,085
+R19  r19_abc_adders              ECO (stopped)    -39.8       -0.45        -32.6     0         0      21,236
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
