@@ -30,18 +30,21 @@ moved by the fields of an uncorrectable word, the APB answer rewritten
 across a reset of `rst_n` alone, and region writes parked on a way that a
 double-bit error then retired, which were never looked up again.
 
-The layout of the current RTL (commit c1de842) is run R19
-(runs/r19_abc_adders.rst), built with `make signoff NUM_CORES=12` from
-stage inputs equal to commit a8013e3, which leaves adders to ABC in
-synthesis. It routed with no violation in 2 h 2 min, and on extracted
-parasitics before its ECO stage it reads setup -39.8 ps at SS in mode func
-(49 endpoints, from `media_ack_tag` into the walker's acknowledge queue)
-and hold -4.9 ps at FF in func and -32.6 ps in shift. Its ECO stage is
-under way: its repair left no setup miss and 101 hold misses on nets not
-yet estimated, and split 31 clock nets over the slew limit at TT. Its
-first two routing attempts stopped with DRT-1231 on pins without an
-access point, each on nets that the repair had not touched, and the third
-and last attempt was running when this was written. Run R18
+The layout of the current RTL (commit c1de842) is run R20
+(runs/r20_eco_neighbours.rst), built with `make signoff NUM_CORES=12`
+from an empty build folder, from the stage inputs of run R19 (commit
+a8013e3, which leaves adders to ABC in synthesis) up to the finish stage
+and with the ECO stage of commit 2d8e3b0. Every stage to the global
+route repeated R19's figures: setup +10.4 ps and hold -44.3 ps on the
+global route (a scan shift path), no overflow. R20 is under way. R19
+(runs/r19_abc_adders.rst) routed with no violation and read, on
+extracted parasitics before its ECO stage, setup -39.8 ps at SS in mode
+func (49 endpoints, from `media_ack_tag` into the walker's acknowledge
+queue) and hold -4.9 ps at FF in func and -32.6 ps in shift; its ECO
+stage's routing stopped with DRT-1231 twice, on pins of untouched nets
+beside the changed cells, and its machine was shut down during the third
+attempt. R20's ECO stage therefore reroutes the signal nets of the cells
+beside every changed cell from the first attempt. Run R18
 (runs/r18_parked_retire.rst), with the platform's adder map, was stopped
 after its clock tree at -195.1 ps, where a region's live count was a
 ripple chain of full adders. Run R17 laid out the RTL without the last
@@ -130,7 +133,7 @@ Closed:
   and `pclk` at SS, TT and FF in both modes.
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Layout and sign-off of the current RTL: run R19 is under way (above).
+- Layout and sign-off of the current RTL: run R20 is under way (above).
   Every layout figure in the table is of the RTL before the third change.
 - Setup after routing (sign-off `slack`, item setup/func/SS): -37.2 ps on
   4 endpoints on R13's ECO layout, from the walker's acknowledge entry
