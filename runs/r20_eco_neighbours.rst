@@ -41,3 +41,52 @@ grt             1,714 s   71 clock nets over 65 ps on the estimate; setup
 
 Every figure that these stages print is R19's: the stages repeat
 exactly from the same inputs at a fixed thread count.
+
+Detailed routing and finish
+===========================
+
+The routing stage's hold repair gave hold +0.6 ps and setup -20.3 ps on
+the global route, as in R19. The detailed router, 12 threads on
+jemalloc, ran 2 h 11 min (the stage 8,363 s; R19: 7,313 s on another
+machine):
+
+====  ==========  ==========
+Pass  Violations  Time
+====  ==========  ==========
+0     58,080      27 min 0 s
+1     10,749      41 min 56 s
+2     8,739       32 min 17 s
+3     446         19 min 1 s
+4     46          6 min 22 s
+5     0           4 min 50 s
+====  ==========  ==========
+
+The finish stage (428 s) read the routed layout on extracted parasitics
+with R19's figures to the tenth of a picosecond:
+
+=====  ======  ==========  ===============  =========  ==============
+Mode   Corner  Setup (ps)  Setup TNS (ps)   Hold (ps)  Hold TNS (ps)
+=====  ======  ==========  ===============  =========  ==============
+func   SS      -39.8       -453.4           11.7       0.0
+func   FF      161.7       0.0              -4.9       -20.4
+shift  SS      1,625.7     0.0              -32.6      -32.6
+shift  FF      1,790.0     0.0              -25.0      -50.3
+=====  ======  ==========  ===============  =========  ==============
+
+ECO stage
+=========
+
+The stage started at 04:26 UTC. Its repair found R19's misses (49 setup,
+16 hold, 22 slew, capacitance or fan-out, 31 clock nets over 55 ps at
+TT), moved no flip-flop, added no useful-skew buffer, split the 31 clock
+nets and touched 317 cells. The 1,006 cells beside them added 2,217
+nets, so that the wires of 2,842 nets were destroyed (R19: 625); the
+repair then reported no setup or electrical miss and 101 hold misses on
+nets not yet estimated. The first routing attempt started at 04:29 UTC,
+ended its first pass with 13,242 violations after about 30 minutes, and
+stopped in its second pass at about 05:34 UTC with DRT-1231 on
+``u_bank[7]/g_entry[1].entry[75]/D``, the pin of R19's first stop, at
+the same point of the routing although 2,217 more nets were rerouted: the
+widened reroute did not reach the cause of that stop, and whether that
+flip-flop lies beside a changed cell was not checked. The second attempt,
+with that net's wires destroyed as well, started at once.
