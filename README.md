@@ -34,22 +34,25 @@ The layout of the current RTL (commit c1de842) is run R20
 (runs/r20_eco_neighbours.rst), built with `make signoff NUM_CORES=12`
 from an empty build folder, from the stage inputs of run R19 (commit
 a8013e3, which leaves adders to ABC in synthesis) up to the finish stage
-and with the ECO stage of commit 2d8e3b0. Every stage to the global
-route repeated R19's figures: setup +10.4 ps and hold -44.3 ps on the
-global route (a scan shift path), no overflow. R20 is under way. R19
-(runs/r19_abc_adders.rst) routed with no violation and read, on
-extracted parasitics before its ECO stage, setup -39.8 ps at SS in mode
-func (49 endpoints, from `media_ack_tag` into the walker's acknowledge
-queue) and hold -4.9 ps at FF in func and -32.6 ps in shift; its ECO
-stage's routing stopped with DRT-1231 twice, on pins of untouched nets
-beside the changed cells, and its machine was shut down during the third
-attempt. R20's ECO stage therefore reroutes the signal nets of the cells
-beside every changed cell from the first attempt. Run R18
-(runs/r18_parked_retire.rst), with the platform's adder map, was stopped
-after its clock tree at -195.1 ps, where a region's live count was a
-ripple chain of full adders. Run R17 laid out the RTL without the last
-repair (runs/r17_rtl_repairs.rst) and did not finish its ECO stage. This
-RTL has no sign-off run yet.
+and with the ECO stage of commit 2d8e3b0. Every stage to the finish
+stage repeated R19's figures. It routed with no violation in 2 h 19 min,
+and on extracted parasitics before its ECO stage it reads setup -39.8 ps
+at SS in mode func (49 endpoints, from `media_ack_tag` into the walker's
+acknowledge queue) and hold -4.9 ps at FF in func and -32.6 ps at SS in
+shift. Its ECO stage's first routing attempt stopped with DRT-1231 on the
+pin of R19's first stop, although it also rerouted the signal nets of
+the 1,006 cells beside the changed ones; its second attempt was routing
+when this was written. The sign-off run of the routed layout before the
+ECO stage (`layout=final`) was under way beside it. The project's own
+checks on that layout: the clock tree check fails for `clk` at every
+corner in both modes (487.9 ps insertion and 163.1 ps skew at SS) and
+passes for `pclk`; utilization (60.0% final), SLVT share (3.8%) and the
+256x128 check pass. R19 (runs/r19_abc_adders.rst) ended with its machine
+in its ECO stage. Run R18 (runs/r18_parked_retire.rst), with the
+platform's adder map, was stopped after its clock tree at -195.1 ps,
+where a region's live count was a ripple chain of full adders. Run R17
+laid out the RTL without the last repair (runs/r17_rtl_repairs.rst) and
+did not finish its ECO stage.
 
 The latest whole sign-off run, R13's (runs/r13_eco_release.rst), is of the
 RTL before the third change, on the ECO layout of commit cfc8787. It ended
