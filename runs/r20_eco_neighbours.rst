@@ -90,3 +90,37 @@ the same point of the routing although 2,217 more nets were rerouted: the
 widened reroute did not reach the cause of that stop, and whether that
 flip-flop lies beside a changed cell was not checked. The second attempt,
 with that net's wires destroyed as well, started at once.
+
+Own checks on the routed layout before the ECO stage
+====================================================
+
+While the ECO stage ran, the project's own checks of ``make signoff`` were
+run by hand on the finish stage's layout (``LAYOUT=final``), two threads:
+
+=========================  =======  ==========================================
+Check                      Result   Figures
+=========================  =======  ==========================================
+clock insertion and skew   fail     ``clk``, func and shift alike, 25,851
+                                    sinks with 20 macros: SS 487.9 / 163.1 ps,
+                                    TT 403.3 / 139.7 ps, FF 359.4 / 127.3 ps
+                                    (limits 350 and 80 ps); latest sink
+                                    ``u_egress/g_store[6].word[480]``,
+                                    earliest a table macro's clock pin
+                                    (324.8 ps at SS). ``pclk``, 93 sinks:
+                                    SS 70.5 / 11.2 ps, TT 57.1 / 11.0 ps,
+                                    FF 50.9 / 11.3 ps (pass)
+utilization                pass     52.5% floorplan, 57.4% placed, 59.6%
+                                    after the tree, 60.0% final
+SLVT share                 pass     2.4% after the tree, 3.8% after global
+                                    and detailed routing and finish (5,181
+                                    of 136,244 cells)
+no 256x128                 pass     synthesised and final netlists, final
+                                    GDS
+scan shift simulation      pass     8 of 8 chains (7 of ``clk``, 3,690 or
+                                    3,691 flip-flops each, 1 of ``pclk``, 93)
+four-state simulation      pass     no control output unknown after reset
+=========================  =======  ==========================================
+
+The clock tree misses by more than R13's ECO layout did (436.3 / 93.5 ps
+at SS): the table macros' clock pins arrive about 18 ps earlier than
+there, and the store registers about 50 ps later.
