@@ -89,7 +89,24 @@ stopped in its second pass at about 05:34 UTC with DRT-1231 on
 the same point of the routing although 2,217 more nets were rerouted: the
 widened reroute did not reach the cause of that stop, and whether that
 flip-flop lies beside a changed cell was not checked. The second attempt,
-with that net's wires destroyed as well, started at once.
+with that net's wires destroyed as well, started at 05:35 UTC, ended its
+first pass with 13,265 violations after 44 min 27 s and its second with
+1,937 after 27 min 8 s, and stopped in its third pass at about 07:04 UTC
+with DRT-1231 on ``u_free[0].u_list/read_word[3]/SI`` and
+``u_egress/g_internal[1].fields[53]/SI``, the pins of R19's second stop.
+Both attempts thus stopped where R19's did, on the same pins. The third
+attempt, with the wires of all three nets destroyed, was stopped by hand
+three minutes in, since it could not have ended, with the stage's
+finishing session, before the session's time ran out, and its threads
+were needed by the sign-off run below. The ECO stage therefore has no
+result, and run R20 has no ECO layout.
+
+Each attempt costs about an hour before it stops, and each stop so far
+has named pins that no earlier attempt had named. The next change to the
+ECO routing is one that no such pin can stop: destroying every signal
+wire and routing again from the guides, as the routing stage does (2 h
+11 min on 12 threads), or a check before the router runs that finds
+every such pin; the cause of the stops was not found.
 
 Own checks on the routed layout before the ECO stage
 ====================================================
