@@ -9,8 +9,8 @@
 # spare (useful_skew.tcl); it then splits the clock nets
 # that the session of the typical corner found over the clock slew limit
 # (eco_clock.tcl, clock_slew.tcl). Only new, resized and moved cells move in
-# the legalization, and the wires of their nets are rerouted in sessions of
-# their own (eco_route.sh).
+# the legalization, and the whole block is routed again from its global
+# routes in a session of its own (eco_route.sh, eco_route.tcl).
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_checks.tcl
@@ -28,55 +28,6 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set hold_margin 5.0
-
-# Standard cells that abut a cell of the list in its row, or overlap it in
-# x in the row above or below (cells within 0.3 um count as abutting);
-# fill, tap and macro cells are left out
-proc row_neighbours {block insts} {
-    set gap [$block micronsToDbu 0.3]
-    set bin [$block micronsToDbu 5.0]
-    set rows {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-            continue
-        }
-        set box [$inst getBBox]
-        for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
-            dict lappend rows [$box yMin],$b $inst
-        }
-    }
-    set found {}
-    foreach inst $insts {
-        dict set found [$inst getName] ""
-    }
-    set result {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set x0 [$box xMin]
-        set x1 [$box xMax]
-        set height [expr {[$box yMax] - [$box yMin]}]
-        foreach {y reach} [list [$box yMin] $gap [expr {[$box yMin] - $height}] 0 [$box yMax] 0] {
-            for {set b [expr {($x0 - $reach) / $bin}]} {$b <= ($x1 + $reach) / $bin} {incr b} {
-                if {![dict exists $rows $y,$b]} {
-                    continue
-                }
-                foreach other [dict get $rows $y,$b] {
-                    set obox [$other getBBox]
-                    if {[$obox xMax] < $x0 - $reach || [$obox xMin] > $x1 + $reach} {
-                        continue
-                    }
-                    if {[dict exists $found [$other getName]]} {
-                        continue
-                    }
-                    dict set found [$other getName] ""
-                    lappend result $other
-                }
-            }
-        }
-    }
-    return $result
-}
 
 set handle [open $stage_dir/eco_clock.nets]
 set clock_nets [lsearch -all -inline -not -exact [split [string trim [read $handle]] \n] ""]
@@ -151,44 +102,8 @@ if {$setup + $hold + $electrical + [llength $clock_nets]} {
     }
     puts "eco: [llength $changed] cells added, resized or moved"
 
-    # Wires of every net on a changed cell are rerouted
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    set changed_nets [dict size $nets]
-
-    # So are the signal wires of the cells beside a changed cell. The
-    # router stopped with DRT-1231 (a pin without an access point) on pins
-    # of such cells whose nets the repair had not touched (runs R11 to R13:
-    # a store register's scan enable beside added cells; run R19: three
-    # attempts, each stopped on a pin of an untouched net, 25 to 55 minutes
-    # in), and went on once that net's wires were destroyed. Clock nets
-    # keep their wires, so that the tree's routing stays as extracted.
-    set neighbours [row_neighbours $block $changed]
-    foreach inst $neighbours {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
-                || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                continue
-            }
-            dict set nets [$net getName] $net
-        }
-    }
-    puts "eco: [llength $neighbours] cells beside the changed ones, [expr {[dict size $nets] - $changed_nets}] of their nets added"
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: wires of [dict size $nets] nets destroyed"
+    # The global routes of the changed nets are made again here, and every
+    # wire of the block is rerouted from the global routes (eco_route.tcl)
     global_route -end_incremental
 
     # New nets have no parasitics until they are routed and extracted

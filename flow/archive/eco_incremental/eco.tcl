@@ -1,0 +1,203 @@
+# ==============================================================================
+# eco.tcl: timing and clock slew ECO on the routed database, repair and placement
+# ==============================================================================
+# The repair reads the routed layout with its extracted parasitics. It
+# repairs slew, capacitance, fan-out, setup and hold as the routing stages
+# do; a flip-flop that still misses setup behind a long wire from its
+# input's driver is moved beside that driver (register_pull.tcl), and one
+# that still misses it gets a later clock, where its outputs have slack to
+# spare (useful_skew.tcl); it then splits the clock nets
+# that the session of the typical corner found over the clock slew limit
+# (eco_clock.tcl, clock_slew.tcl). Only new, resized and moved cells move in
+# the legalization, and the wires of their nets are rerouted in sessions of
+# their own (eco_route.sh).
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_checks.tcl
+source [file dirname [info script]]/clock_slew.tcl
+source [file dirname [info script]]/useful_skew.tcl
+source [file dirname [info script]]/register_pull.tcl
+
+set ::clock_tree_built 1
+load_stage $build/final.odb
+set_flow_dont_use 1
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set hold_margin 5.0
+
+# Standard cells that abut a cell of the list in its row, or overlap it in
+# x in the row above or below (cells within 0.3 um count as abutting);
+# fill, tap and macro cells are left out
+proc row_neighbours {block insts} {
+    set gap [$block micronsToDbu 0.3]
+    set bin [$block micronsToDbu 5.0]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
+            dict lappend rows [$box yMin],$b $inst
+        }
+    }
+    set found {}
+    foreach inst $insts {
+        dict set found [$inst getName] ""
+    }
+    set result {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        foreach {y reach} [list [$box yMin] $gap [expr {[$box yMin] - $height}] 0 [$box yMax] 0] {
+            for {set b [expr {($x0 - $reach) / $bin}]} {$b <= ($x1 + $reach) / $bin} {incr b} {
+                if {![dict exists $rows $y,$b]} {
+                    continue
+                }
+                foreach other [dict get $rows $y,$b] {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] < $x0 - $reach || [$obox xMin] > $x1 + $reach} {
+                        continue
+                    }
+                    if {[dict exists $found [$other getName]]} {
+                        continue
+                    }
+                    dict set found [$other getName] ""
+                    lappend result $other
+                }
+            }
+        }
+    }
+    return $result
+}
+
+set handle [open $stage_dir/eco_clock.nets]
+set clock_nets [lsearch -all -inline -not -exact [split [string trim [read $handle]] \n] ""]
+close $handle
+
+lassign [violations] setup hold electrical
+puts "eco: before, $setup setup, $hold hold and $electrical slew, cap or fanout violations, [llength $clock_nets] clock nets over the TT limit"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# With nothing to fix the routed database is passed on as it is
+if {$setup + $hold + $electrical + [llength $clock_nets]} {
+    # Master and location of every cell, to find what the repair touched
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # scan_en is left free so that the scan paths are repaired for shift
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    remove_fillers
+    global_route -start_incremental
+
+    # scan_mode is held at 0 by case analysis, and its net is then left
+    # out of the design repair: in run R10 one BUFx2 at the southwest corner
+    # drove it to the reset synchronizers 290 um away at 640 ps of slew,
+    # which sign-off judges in both modes. The repair sees it free; on R10's
+    # routed database that took the pin to 22.9 ps, and with the case
+    # analysis kept the net was left at 639.7 ps.
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 5 -cap_margin 5
+    set_case_analysis 0 [get_ports scan_mode]
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    puts "eco: [register_pull::repair] flip-flops moved beside their input's driver"
+    puts "eco: [useful_skew::repair] clock buffers for useful skew"
+    repair_timing -hold -hold_margin $hold_margin
+
+    # The clock nets over the limit at TT are split last, so that the
+    # repair above times them on their extracted parasitics, which the nets
+    # of a split lack: runs R14 and R15, which split first, found 76 hold
+    # misses of up to -15.2 ps behind the split nets and inserted hold
+    # buffers for them. A split moves a few registers' clocks by a few
+    # picoseconds, which the extracted timing after the routing shows.
+    lassign [clock_slew::repair_nets $clock_nets] split resized
+    puts "eco: $split clock nets split, $resized clock drivers resized"
+    read_constraints $::env(FUNC_SDC)
+
+    # Only new, resized and moved cells may move
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[dict exists $before $name]
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    puts "eco: [llength $changed] cells added, resized or moved"
+
+    # Wires of every net on a changed cell are rerouted
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set changed_nets [dict size $nets]
+
+    # So are the signal wires of the cells beside a changed cell. The
+    # router stopped with DRT-1231 (a pin without an access point) on pins
+    # of such cells whose nets the repair had not touched (runs R11 to R13:
+    # a store register's scan enable beside added cells; run R19: three
+    # attempts, each stopped on a pin of an untouched net, 25 to 55 minutes
+    # in), and went on once that net's wires were destroyed. Clock nets
+    # keep their wires, so that the tree's routing stays as extracted.
+    set neighbours [row_neighbours $block $changed]
+    foreach inst $neighbours {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+                || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+    puts "eco: [llength $neighbours] cells beside the changed ones, [expr {[dict size $nets] - $changed_nets}] of their nets added"
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: wires of [dict size $nets] nets destroyed"
+    global_route -end_incremental
+
+    # New nets have no parasitics until they are routed and extracted
+    lassign [violations] setup hold electrical
+    puts "eco: after the repair, new nets unestimated, $setup setup, $hold hold and $electrical slew, cap or fanout violations"
+
+    # The routing runs in sessions of its own (eco_route.sh, eco_route.tcl)
+    write_db $stage_dir/eco_repaired.odb
+} else {
+    # Nothing to route: the routed database is passed on as it is
+    write_db $stage_dir/eco_routed.odb
+}
