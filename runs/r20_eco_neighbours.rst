@@ -141,3 +141,50 @@ four-state simulation      pass     no control output unknown after reset
 The clock tree misses by more than R13's ECO layout did (436.3 / 93.5 ps
 at SS): the table macros' clock pins arrive about 18 ps earlier than
 there, and the store registers about 50 ps later.
+
+Sign-off run of the routed layout before the ECO stage
+======================================================
+
+``signoff run signoff/remapper.toml -D build=build/flow -D layout=final``
+(signoff 1.6d, without ``--record``) judged the finish stage's layout
+from 05:50 to 07:42 UTC, beside the ECO stage's second attempt. Its
+pending rows were those of commit 2d8e3b0, setup and clock slew only. It
+ended SIGNOFF FAIL: 25 checks passed, five had nothing to judge (frozen,
+antenna, rebuilt, levels, faults) and four failed:
+
+==========  ===============================================================
+Check       Failing items
+==========  ===============================================================
+slack       setup/func/SS -18.9 ps, 36 of 53,354 endpoints, -223.8 ps in
+            all, from ``u_region_table/g_row[10].row_state[2]`` to
+            ``u_park_queue/ready[2]`` (pending); hold -23.4 ps at SS,
+            -16.7 ps at TT and -17.7 ps at FF in func and shift alike, 2
+            endpoints (18 at FF), ``media_ack_tag[2]`` to
+            ``u_walker/commit_now_region[2]`` (no row)
+clocks      slew/func/TT and slew/shift/TT: 108.8 ps (limit 60 ps) on
+            ``u_walker/g_copy[32].set[0]``, 108 of 25,924 clock pins
+            (pending under the clock slew row); port_skew/func/SS/clk:
+            56.5 ps (limit 55.6 ps) on ``u_walker/ack_entry[0][16]``, 3 of
+            1,434 port registers (no row); port skew met at TT and FF and
+            in mode shift
+electrical  slew/func/SS and slew/shift/SS: 22 pins over, worst
+            ``u_bank[6]/g_encode[0].u_encode/_253_/A`` at 353.5 ps (limit
+            320 ps) (no row)
+record      4 figures more than 2% from runs/signoff.csv, which holds run
+            R13's: synthesised cells 115,807 (113,110), wire length
+            1,644,225 um (1,585,500), excepted endpoints 412 (346) and
+            hold slack
+==========  ===============================================================
+
+Among the passing checks: DRC with the kit's deck (258 rules, no
+violation), LVS by tracing the GDS (no short, 0 of 137,430 nets open),
+routing (no violation, nothing above M7), ``equiv`` (614 outputs and
+25,924 registers proved equal to the synthesised netlist) and ``rtl``
+(614 outputs, 25,816 of 25,822 registers' next states proved equal to
+the RTL; no difference in 64 random runs of 20,000 cycles), gate-level
+simulation of both netlists (24 of 24), power 131.2 mW on the workload
+at TT in func (111.6 mW in the macros), static IR drop 1.89% on VDD and
+1.98% on VSS (13.9 mV), bench, coverage, mutants, crossings, placement,
+macros and the power grid. The layout before the ECO stage is thus
+clean in its drawing and its function, and its misses are those of
+timing and slew that the ECO stage repairs.
