@@ -41,13 +41,17 @@ ci: test flow-ci early
 # does not stop the others, and the target fails at the end.
 SIGNOFF_NETLIST := $(FLOW_BUILD)/$(LAYOUT).v
 
+# Further arguments of the whole sign-off run, such as --record, which
+# writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-backend || status=1; \
 	tclsh scripts/check_no_256x128.tcl $(FLOW_BUILD)/synth.v $(SIGNOFF_NETLIST) $(FLOW_BUILD)/$(LAYOUT).gds || status=1; \
 	NETLIST=$(SIGNOFF_NETLIST) bash scripts/scan_shift_sim.sh || status=1; \
 	NETLIST=$(SIGNOFF_NETLIST) bash scripts/four_state_sim.sh || status=1; \
-	$(SIGNOFF) -D build=$(FLOW_BUILD) -D layout=$(LAYOUT) --out build/signoff-full || status=1; \
+	$(SIGNOFF) -D build=$(FLOW_BUILD) -D layout=$(LAYOUT) --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 handoff: views
