@@ -1,0 +1,72 @@
+..  ===========================================================================
+..  r21_eco_reroute.rst: the ECO stage of run R20, routed again (R21)
+..  ===========================================================================
+
+=================================================================
+R21: the ECO stage of run R20's layout, every wire routed again
+=================================================================
+
+Run R21 is ``make eco NUM_CORES=12`` at commit 5c26f5b, started at 15:02
+UTC on 2026-12-30 on the machine and build folder of run R20, whose stages
+to the finish stage it reuses (RTL of commit c1de842). Its ECO stage
+repairs as R20's did, but its detailed routing destroys the wires of every
+net, signal and clock alike, and routes the whole block again from the
+global routes (``flow/eco_route.tcl``). R20's incremental rerouting, which
+stopped with DRT-1231 in every attempt, is kept as it ran under
+``flow/archive/eco_incremental`` (commit 4bd7ebb).
+
+ECO stage
+=========
+
+The repair repeated R20's exactly: 49 setup, 16 hold and 22 slew,
+capacitance or fan-out misses found; 21 buffers and 2 resized cells for
+slew, 67 cells resized and 15 pin swaps for setup (RSZ-0062: not every
+setup miss repaired), no flip-flop moved, no useful-skew buffer, 181 hold
+buffers, 31 clock nets split; 317 cells added, resized or moved. The
+incremental global route then made the changed nets' global routes, and
+the routing session destroyed the wires of 136,911 nets, every one with
+a global route.
+
+The detailed router, 12 threads on jemalloc, ran 3 h 18 min 55 s and
+ended with no violation; pin access covered every pin, and no DRT-1231
+occurred:
+
+====  ==========  ==========
+Pass  Violations  Time
+====  ==========  ==========
+0     58,858      27 min 42 s
+1     11,364      40 min 28 s
+2     8,561       30 min 1 s
+3     521         22 min 37 s
+4     57          8 min 14 s
+5     35          13 min 12 s
+6     22          12 min 14 s
+7     14          13 min 37 s
+8     14          9 min 56 s
+9     0           20 min 45 s
+====  ==========  ==========
+
+Passes 5 to 8 worked on a few tiles with about one thread each. The whole
+stage took 13,128 s (3 h 39 min) and ended at 18:41 UTC. Its own timing
+of the extracted ECO layout:
+
+=====  ======  ==========  ===============  =========  ==============
+Mode   Corner  Setup (ps)  Setup TNS (ps)   Hold (ps)  Hold TNS (ps)
+=====  ======  ==========  ===============  =========  ==============
+func   SS      -140.3      -1,780.8         -43.3      -66.4
+func   FF      49.4        0.0              -31.4      -250.9
+shift  SS      1,622.8     0.0              -31.0      -31.0
+shift  FF      1,788.2     0.0              -23.3      -33.9
+=====  ======  ==========  ===============  =========  ==============
+
+Setup is 100.5 ps worse than on R20's layout before the ECO stage
+(-39.8 ps in the same report). The worst path is R20's worst group,
+from ``media_ack_tag[0]`` into the walker's acknowledge queue
+(``u_walker/ack_entry[0][8]``), but its first gate after the port
+buffer, the OR3x2 ``u_walker/_23596_``, now takes 263.9 ps with its
+input wire: the port buffer's net, whose seven pins lie up to 100 um
+apart, carries 43.0 fF after the new routing against 32.3 fF before.
+The repair ran on R20's extracted wires and had no view of the new
+routes; what rerouting every net costs on such long nets was not
+studied further in this run. The stage's count after extraction is 36
+setup, 31 hold and 5 slew, capacitance or fan-out misses.
