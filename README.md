@@ -30,37 +30,42 @@ moved by the fields of an uncorrectable word, the APB answer rewritten
 across a reset of `rst_n` alone, and region writes parked on a way that a
 double-bit error then retired, which were never looked up again.
 
-The layout of the current RTL (commit c1de842) is run R20
-(runs/r20_eco_neighbours.rst), built with `make signoff NUM_CORES=12`
-from an empty build folder, from the stage inputs of run R19 (commit
-a8013e3, which leaves adders to ABC in synthesis) up to the finish stage
-and with the ECO stage of commit 2d8e3b0. Every stage to the finish
-stage repeated R19's figures. It routed with no violation in 2 h 19 min,
-and on extracted parasitics before its ECO stage it reads setup -39.8 ps
-at SS in mode func (49 endpoints, from `media_ack_tag` into the walker's
-acknowledge queue) and hold -4.9 ps at FF in func and -32.6 ps at SS in
-shift. Its ECO stage's first routing attempt stopped with DRT-1231 on the
-pin of R19's first stop, although it also rerouted the signal nets of
-the 1,006 cells beside the changed ones; its second attempt was routing
-when this was written. The sign-off run of the routed layout before the
-ECO stage (`layout=final`) was under way beside it. The project's own
-checks on that layout: the clock tree check fails for `clk` at every
-corner in both modes (487.9 ps insertion and 163.1 ps skew at SS) and
-passes for `pclk`; utilization (60.0% final), SLVT share (3.8%) and the
-256x128 check pass. R19 (runs/r19_abc_adders.rst) ended with its machine
-in its ECO stage. Run R18 (runs/r18_parked_retire.rst), with the
-platform's adder map, was stopped after its clock tree at -195.1 ps,
-where a region's live count was a ripple chain of full adders. Run R17
-laid out the RTL without the last repair (runs/r17_rtl_repairs.rst) and
-did not finish its ECO stage.
+The sign-off layout of the current RTL (commit c1de842) is that of run
+R21 (runs/r21_eco_reroute.rst): the ECO stage of commit 5c26f5b (`make
+eco NUM_CORES=12`) on the routed layout of run R20
+(runs/r20_eco_neighbours.rst), which `make signoff NUM_CORES=12` built
+from an empty build folder from the stage inputs of commit a8013e3
+(adders mapped by ABC). R20 routed with no violation in 2 h 11 min. Its
+ECO stage, which rerouted only the changed nets and their neighbours,
+stopped with DRT-1231 in every attempt, as R19's had; R21's ECO stage
+repaired the same 317 cells and routed every wire again from the global
+routes, with no violation and no DRT-1231, in 3 h 19 min. The ECO
+layout's own timing reads setup -140.3 ps at SS in mode func, 100.5 ps
+worse than the layout before the ECO stage, on the net of the port
+buffer of `media_ack_tag[0]`, which the new routing loaded with 43.0 fF
+against 32.3 fF; hold -43.3 ps at SS. Its whole sign-off run (`signoff
+run signoff/remapper.toml -D build=build/flow -D layout=eco --record`,
+the run of `make signoff SIGNOFF_ARGS=--record`) was under way when this
+was written.
 
-The latest whole sign-off run, R13's (runs/r13_eco_release.rst), is of the
-RTL before the third change, on the ECO layout of commit cfc8787. It ended
-SIGNOFF OPEN: 27 checks passed, and two were open under their rows in
-signoff/pending, slack (setup -37.2 ps at SS on 4 endpoints into the decide
-stage) and clocks (clock slew 73.9 ps at TT on 18 pins). Of the project's
-own checks the clock tree check failed at SS. The layout rows of the table
-below are that run's unless another is named.
+The routed layout before the ECO stage (`LAYOUT=final`) had a whole
+sign-off run of its own, with the pending rows of commit 2d8e3b0: SIGNOFF
+FAIL, with 25 checks passed, and slack (setup -18.9 ps at SS on 36
+endpoints, hold -23.4 ps at SS), clocks (clock slew 108.8 ps at TT on 108
+pins, port skew 56.5 ps at SS on 3 port registers), electrical (22 pins
+over the slew limit at SS) and record failed; DRC, LVS, routing, `rtl`,
+`equiv`, gate-level simulation, power and IR drop passed. The project's
+own checks on the ECO layout: the clock tree check fails for `clk` at
+every corner (505.7 ps insertion and 180.0 ps skew at SS; 487.9 / 163.1
+ps before the ECO stage) and passes for `pclk` (70.7 / 11.2 ps at SS).
+
+R19 (runs/r19_abc_adders.rst) ended with its machine in its ECO stage.
+Run R18 (runs/r18_parked_retire.rst), with the platform's adder map, was
+stopped after its clock tree at -195.1 ps, where a region's live count
+was a ripple chain of full adders. Run R17 laid out the RTL without the
+last repair (runs/r17_rtl_repairs.rst) and did not finish its ECO stage.
+The whole sign-off run of R13 (runs/r13_eco_release.rst), of the RTL
+before the third change, ended SIGNOFF OPEN with slack and clocks open.
 
 The function figures come from the checks of `make test` (lock, design,
 bench, coverage, mutants) on commit fac85f0, whose RTL is that of
