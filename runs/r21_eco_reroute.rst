@@ -70,3 +70,39 @@ The repair ran on R20's extracted wires and had no view of the new
 routes; what rerouting every net costs on such long nets was not
 studied further in this run. The stage's count after extraction is 36
 setup, 31 hold and 5 slew, capacitance or fan-out misses.
+
+Own checks on the ECO layout
+============================
+
+The project's own checks of ``make signoff`` were run on the ECO layout
+(``make check-backend NUM_CORES=4``, then the 256x128 check, the scan
+shift simulation and the four-state simulation on ``eco.v``) beside its
+sign-off run:
+
+=========================  =======  ==========================================
+Check                      Result   Figures
+=========================  =======  ==========================================
+clock insertion and skew   fail     ``clk``, func and shift alike, 25,851
+                                    sinks with 20 macros: SS 505.7 / 180.0 ps,
+                                    TT 421.0 / 156.6 ps, FF 379.3 / 146.5 ps
+                                    (limits 350 and 80 ps); latest sink
+                                    ``u_walker/g_copy[7].set[4]``, earliest
+                                    a table macro's clock pin (325.7 ps at
+                                    SS). ``pclk``, 93 sinks: SS 70.7 / 11.2
+                                    ps, TT 57.3 / 11.2 ps, FF 51.1 / 11.5 ps
+                                    (pass)
+utilization                pass     52.5% floorplan, 57.4% placed, 59.6%
+                                    after the tree, 60.0% after the ECO
+                                    stage
+SLVT share                 pass     3.8% after the ECO stage (5,247 of
+                                    136,478 cells)
+no 256x128                 pass     synthesised and ECO netlists, ECO GDS
+scan shift simulation      pass     8 of 8 chains (7 of ``clk``, 3,690 or
+                                    3,691 flip-flops each, 1 of ``pclk``, 93)
+four-state simulation      pass     no control output unknown after reset
+=========================  =======  ==========================================
+
+The clock tree misses by more than before the ECO stage (487.9 / 163.1
+ps at SS): the latest sink now sits behind ``u_walker/g_copy[7]``'s copy
+slot clock, one of the 31 nets that the ECO stage split for clock slew,
+and the split adds a buffer level to its registers.
