@@ -104,5 +104,7 @@ four-state simulation      pass     no control output unknown after reset
 
 The clock tree misses by more than before the ECO stage (487.9 / 163.1
 ps at SS): the latest sink now sits behind ``u_walker/g_copy[7]``'s copy
-slot clock, one of the 31 nets that the ECO stage split for clock slew,
-and the split adds a buffer level to its registers.
+slot clock, one of the 31 nets that the ECO stage split for clock slew
+(a split gives the far half of a leaf's registers a buffer of their own,
+fed from the leaf's input), and every clock wire was routed again; which
+of the two made that sink later was not traced.
