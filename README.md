@@ -228,15 +228,17 @@ routing, fill, extraction, the ECO stage on the routed and extracted database
 (`make eco`), which repairs timing and electrical misses, gives registers
 that still miss setup a later clock where their outputs have slack to
 spare, and splits the clock nets whose register or macro clock pins
-exceed 55 ps at TT, GDS (`make gds`),
+exceed 55 ps at TT, and then routes every wire of the block again from
+the global routes, GDS (`make gds`),
 and the hand-off views (GDS,
 abstract LEF, Liberty of both corners, netlist, SPEF, SDC of both modes;
 `make views`), which are not committed. It then runs the project's own checks
 (clock insertion delay and skew at every corner and mode, utilization, SLVT
 share after every stage, no 256x128 in the netlists and the GDS, the scan
 shift simulation through every chain and the four-state simulation) and the
-whole `signoff run`. A failing check does not stop the others, and the target
-fails at the end. `LAYOUT=final` takes the GDS, the views and the checks
+whole `signoff run`, to which `SIGNOFF_ARGS=--record` adds the recording
+of its figures in runs/signoff.csv. A failing check does not stop the
+others, and the target fails at the end. `LAYOUT=final` takes the GDS, the views and the checks
 from the routed database before the ECO stage. `make model` runs
 the Murphi models (outside CI).
 
