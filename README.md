@@ -269,6 +269,7 @@ needs far more memory), and Debian's `rumur` for `make model`.
 | tests/cases/ | directed cases written by the project (model counterexamples) |
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | ORFS synthesis settings and the own Tcl stages, synthesis to views |
+| flow/archive/ | ECO scripts that the flow no longer uses, kept as they ran and outside `make` and CI: the incremental ECO rerouting of runs R19 and R20, which runs at commit 4bd7ebb |
 | scripts/ | macro list, 256x128 check, clock tree and utilization checks, clock path report and swap study, gate-level simulations, layout picture |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface specification, design review, integration notes |
