@@ -43,8 +43,8 @@ detailed router's, and its area from global routing. R20 builds the
 same stages again with the wider incremental rerouting; its ECO stage
 stopped as R19's did, and its figures are those of the sign-off run of
 its routed layout before the ECO stage (extracted). R21 is the ECO stage
-of R20's layout with every wire routed again; its slack and hold are the
-ECO stage's own (extracted), its DRC count its detailed router's, and
+of R20's layout with every wire routed again; its slack and hold are
+from its sign-off run (extracted), its DRC count its detailed router's, and
 its area R20's from global routing. Area is the standard-cell area with
 tap cells; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
@@ -70,5 +70,5 @@ R17  r17_rtl_repairs             finish           -49.8       -0.81        -2.8 
 R18  r18_parked_retire           clock tree       -195.1      -66.63       +5.4      n/a       n/a    21,007
 R19  r19_abc_adders              ECO (stopped)    -39.8       -0.45        -32.6     0         0      21,236
 R20  r20_eco_neighbours          final, sign-off  -18.9       -0.22        -23.4     0         0      21,236
-R21  r21_eco_reroute             ECO, sign-off    -140.3      -1.78        -43.3     0         0      21,236
+R21  r21_eco_reroute             ECO, sign-off    -168.3      -2.54        -23.0     0         0      21,236
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========

@@ -40,13 +40,23 @@ ECO stage, which rerouted only the changed nets and their neighbours,
 stopped with DRT-1231 in every attempt, as R19's had; R21's ECO stage
 repaired the same 317 cells and routed every wire again from the global
 routes, with no violation and no DRT-1231, in 3 h 19 min. The ECO
-layout's own timing reads setup -140.3 ps at SS in mode func, 100.5 ps
-worse than the layout before the ECO stage, on the net of the port
-buffer of `media_ack_tag[0]`, which the new routing loaded with 43.0 fF
-against 32.3 fF; hold -43.3 ps at SS. Its whole sign-off run (`signoff
-run signoff/remapper.toml -D build=build/flow -D layout=eco --record`,
-the run of `make signoff SIGNOFF_ARGS=--record`) was under way when this
-was written.
+layout's whole sign-off run (`signoff run signoff/remapper.toml -D
+build=build/flow -D layout=eco --record`, the run of `make signoff
+SIGNOFF_ARGS=--record`, signoff 1.6d, 19:10 to 20:43 UTC on 2026-12-30,
+whose figures runs/signoff.csv holds) ended SIGNOFF FAIL: 25 checks
+passed, five had nothing to judge, and slack, clocks and electrical
+failed. Clock slew (56.7 ps at TT, limit 60 ps) and port skew (52.8 ps
+at SS, limit 55.6 ps) are now met, so that the clocks check failed only
+because the clock slew row had nothing under it. Setup misses by
+168.3 ps at SS and 36.3 ps at TT, and 5 pins exceed the slew limit,
+all through or on the net of `media_ack_tag[0]`'s port buffer, which the
+new routing loaded with 43.0 fF against 32.3 fF; hold misses by up to
+23.0 ps on other paths. Before the ECO stage the same layout read setup
+-18.9 ps. The run judged under the rows of commit 4bd7ebb; the rows in
+signoff/pending now name what it failed, and no later whole run has read
+them. DRC, LVS by tracing the GDS, routing, `rtl`, `equiv`, gate-level
+simulation, power (131.2 mW) and IR drop (1.98%) passed on the ECO
+layout.
 
 The routed layout before the ECO stage (`LAYOUT=final`) had a whole
 sign-off run of its own, with the pending rows of commit 2d8e3b0: SIGNOFF
@@ -55,7 +65,7 @@ endpoints, hold -23.4 ps at SS), clocks (clock slew 108.8 ps at TT on 108
 pins, port skew 56.5 ps at SS on 3 port registers), electrical (22 pins
 over the slew limit at SS) and record failed; DRC, LVS, routing, `rtl`,
 `equiv`, gate-level simulation, power and IR drop passed. The project's
-own checks on the ECO layout: the clock tree check fails for `clk` at
+own checks on the ECO layout (run R21): the clock tree check fails for `clk` at
 every corner (505.7 ps insertion and 180.0 ps skew at SS; 487.9 / 163.1
 ps before the ECO stage) and passes for `pclk` (70.7 / 11.2 ps at SS).
 
@@ -81,29 +91,29 @@ Targets against measured results are listed below.
 | testbench runs | all pass | 12 of 12 (16 items), 22.7 s of simulation beside a layout run | `make test` |
 | line and branch coverage | 90% | 99.3% / 97.8% | `make test` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (2 more proved equivalent) | `make test` |
-| RTL against the routed netlist | every register equal | R13 ECO netlist (as R12's): 25,713 registers and 614 outputs proved equal (64 of 79,217 points on 20,000 random cycles) | runs R12, R13, sign-off `rtl` |
-| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -12.4 ps (R10); -5.9 ps (R11, R12) | runs R10, R11, R12 |
-| setup at SS, func, global route | met | -29.2 ps (R10, 20 ps repair margin, 36 endpoints left); -0.4 ps (R11, 40 ps margin, 1 endpoint) | runs R10, R11 |
-| hold, global route | met | -17.5 ps (R10), +4.2 ps after the routing stage's hold repair; R11: -19.5 ps, +10.0 ps after it | runs R10, R11 |
-| setup at SS, func, routed (sign-off) | met | R13 after ECO: -37.2 ps (4 of 53,116 endpoints, TNS -43.6 ps); R12: -37.3 ps (2 endpoints, TNS -38.7 ps); R10: -66.2 ps (68 endpoints) | runs R13, R12, sign-off `slack`; run R10 |
-| hold, routed (sign-off) | met | R13 and R12 after ECO: met in both modes at every corner (+3.9 ps FF); R10: -14.4 ps FF (540 endpoints) | runs R13, R12, sign-off `slack`; run R10 |
-| shift mode, routed | met | setup +1,507.5 ps, hold met (R12 and R13 after ECO) | runs R12, R13 |
-| slew and capacitance | Liberty limits | R13 and R12 after ECO: met; R10: 20 pins over the slew limit at SS, worst 0.64 ns (scan_mode's net), 1 output 0.7 fF over its capacitance limit | runs R13, R12, sign-off `electrical`; run R10 |
-| clock slew at TT | 60 ps | 73.9 ps, 18 pins over (R13 and R12 after ECO); R10: 77.2 ps, 113 pins; R14 (second ECO round): no register or macro clock pin over 58 ps in a session of the typical corner, no sign-off run | runs R13, R12, sign-off `clocks`; run R14, the session of `flow/eco_clock.tcl` (then named eco2_clock.tcl) |
-| port skew | 55.6 ps | 42.2 ps at SS, 0 of 1,434 port registers over (R13; R12 the same); R10: 60.7 ps on 1 | runs R13, R12, sign-off `clocks` |
-| clock insertion / skew, `clk` and `pclk`, SS, TT and FF, func and shift | 350 / 80 ps | `clk` only, at SS and FF: R13 and R12 after ECO, func and shift: SS 436.3 / 93.5 ps, FF 315.4 / 78.4 ps (met at FF, missed at SS); R10: SS 504.8 / 173.3 ps; study on R12's placement, placement parasitics: SS 386.4 / 85.3 ps. No routed figures yet for `pclk` or for TT | runs R13, R12, R10, `scripts/clock_tree_check.tcl` |
-| SLVT share | at most 32% of cells | 3.1% after the clock tree, 4.1% after global and detailed routing and the ECO stage | runs R12, R13, `flow/slvt_share.tcl` |
-| starting utilization | 53% | 52.1% at the floorplan, 57.0% placed, 59.2% after the clock tree, 59.5% after the ECO stage | runs R12, R13, `scripts/utilization_check.tcl` |
-| no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | runs R12, R13, `scripts/check_no_256x128.tcl` |
-| scan chains | every chain shifts | 8 of 8 on the ECO netlist (R10, R11: on their final netlists) | runs R13, R12, R10, R11, `scripts/scan_shift_sim.sh` |
-| control outputs known after reset | no X | none on the ECO netlist (R11: none; R10: STATUS bits 1:0 unknown, four-state pessimism, before the RTL reset them) | runs R13, R12, R11, R10, `scripts/four_state_sim.sh` |
-| cells | about 50,000 (estimate) | R19: 115,827 after synthesis, 136,244 routed before the ECO stage; R11 and R12: 112,969 and 131,989 after the ECO stage (without tap and fill cells) | runs R19, R11, R12 |
-| global routing overflow | none | none | run R12 |
-| detailed routing violations | none | routing stage: none after 8 passes (4 h 6 min, 12 threads, R12); ECO stage: none after 7 passes of its second attempt (R13; R12: 2,397) | runs R12, R13 |
-| routing (sign-off) | no open or short | none on the ECO layout | runs R13, R12, sign-off `routing` |
-| DRC (sign-off deck) | none | none (131 of the die's 651 windows) | runs R13, R12, sign-off `drc` |
-| power on the workload | reported | 130.8 mW (TT, func; R13 and R12), 111.6 mW of it in the macros (R12) | runs R13, R12, sign-off `power` |
-| static IR drop | 2% per rail | 1.85% VDD, 1.93% VSS (13.5 mV), fed over the M9 pin straps of each rail | runs R13, R12, sign-off `ir` |
+| RTL against the routed netlist | every register equal | R21 ECO netlist: 614 outputs and 25,816 of 25,822 registers' next states proved equal, the rest on 64 random runs of 20,000 cycles with no difference | run R21, sign-off `rtl` |
+| main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -1.7 ps after detailed placement (R20, as R19); -12.4 ps (R10) | runs R20, R10 |
+| setup at SS, func, global route | met | +10.4 ps (R20, as R19); -0.4 ps (R11) | runs R20, R11 |
+| hold, global route | met | -44.3 ps (R20), +0.6 ps after the routing stage's hold repair | run R20 |
+| setup at SS, func, routed (sign-off) | met | R21 ECO layout: -168.3 ps (36 of 53,354 endpoints, TNS -2,535 ps), and -36.3 ps at TT (3 endpoints); R20 before its ECO stage: -18.9 ps (36 endpoints, TNS -223.8 ps); R13 (RTL before the third change): -37.2 ps | runs R21, R20, R13, sign-off `slack` |
+| hold, routed (sign-off) | met | R21 ECO layout: -21.9 ps at SS, -13.4 ps at TT (media_ack_tag[2] into the walker), -23.0 ps at FF (12 endpoints, a scan path between walker copy slots), in func and shift alike; R20 before its ECO stage: -23.4 / -16.7 / -17.7 ps | runs R21, R20, sign-off `slack` |
+| shift mode, routed | met | setup +1,622.8 ps at SS; hold as in func (R21) | run R21, sign-off `slack` |
+| slew and capacitance | Liberty limits | R21 ECO layout: 5 pins over the slew limit at every corner, worst 471.3 ps at SS on the net of `media_ack_tag[0]`'s port buffer (limit 320 ps); capacitance met; R20 before its ECO stage: 22 pins at SS, worst 353.5 ps | runs R21, R20, sign-off `electrical` |
+| clock slew at TT | 60 ps | R21 ECO layout: 56.7 ps (u_walker/g_copy[53].set[1]), 0 of 25,924 clock pins over, in both modes; R20 before its ECO stage: 108.8 ps, 108 pins over | runs R21, R20, sign-off `clocks` |
+| port skew | 55.6 ps | R21 ECO layout: 52.8 ps at SS, 0 of 1,434 port registers over; R20 before its ECO stage: 56.5 ps at SS, 3 over | runs R21, R20, sign-off `clocks` |
+| clock insertion / skew, `clk` and `pclk`, SS, TT and FF, func and shift | 350 / 80 ps | R21 ECO layout, func and shift alike: `clk` SS 505.7 / 180.0 ps, TT 421.0 / 156.6 ps, FF 379.3 / 146.5 ps (missed at every corner); `pclk` SS 70.7 / 11.2 ps, TT 57.3 / 11.2 ps, FF 51.1 / 11.5 ps (met); R20 before its ECO stage: `clk` SS 487.9 / 163.1 ps | runs R21, R20, `scripts/clock_tree_check.tcl` |
+| SLVT share | at most 32% of cells | 2.4% after the clock tree, 3.8% after routing and after the ECO stage | runs R20, R21, `flow/slvt_share.tcl` |
+| starting utilization | 53% | 52.5% at the floorplan, 57.4% placed, 59.6% after the clock tree, 60.0% after the ECO stage | runs R20, R21, `scripts/utilization_check.tcl` |
+| no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | run R21, `scripts/check_no_256x128.tcl` |
+| scan chains | every chain shifts | 8 of 8 on the ECO netlist | run R21, `scripts/scan_shift_sim.sh` |
+| control outputs known after reset | no X | none on the ECO netlist | run R21, `scripts/four_state_sim.sh` |
+| cells | about 50,000 (estimate) | 115,827 after synthesis, 136,244 routed, 136,478 after the ECO stage (without tap and fill cells) | runs R20, R21 |
+| global routing overflow | none | none | run R20 |
+| detailed routing violations | none | routing stage: none after 6 passes (2 h 11 min, 12 threads, R20); ECO stage, every wire routed again: none after 10 passes (3 h 19 min, R21) | runs R20, R21 |
+| routing (sign-off) | no open or short | none on the ECO layout (0 of 137,662 signal nets open, nothing above M7) | run R21, sign-off `routing` |
+| DRC (sign-off deck) | none | none on the ECO layout (258 rules, 131 of the die's 651 windows) | run R21, sign-off `drc` |
+| power on the workload | reported | 131.2 mW (TT, func), 111.6 mW of it in the macros (R21) | run R21, sign-off `power` |
+| static IR drop | 2% per rail | 1.89% VDD, 1.98% VSS (13.9 mV), fed over the M9 pin straps of each rail (R21) | run R21, sign-off `ir` |
 
 ## Closed and open
 
@@ -129,11 +139,12 @@ Closed:
   within clock-gate groups, with `[[inserted]]` entries, and the clock-domain
   crossings listed for sign-off.
 - The flow from the committed files to GDS and the hand-off views, with
-  the ECO stage on the routed and extracted layout. On the RTL before the
-  third change it routed with no violation, and every sign-off check but
-  slack and clocks passed on its ECO layout (run R13): DRC, LVS by tracing
-  the GDS, routing, grid, macros, crossings, gate-level simulation, `rtl`
-  and `equiv`, power, static IR drop and `electrical`.
+  the ECO stage on the routed and extracted layout. The current RTL
+  routed with no violation before and after the ECO stage (runs R20 and
+  R21), and every sign-off check but slack and electrical passed on its
+  ECO layout, clock slew and port skew included (run R21): DRC, LVS by
+  tracing the GDS, routing, grid, macros, crossings, gate-level
+  simulation, `rtl` and `equiv`, power and static IR drop.
 - The project's own checks, each seen to fail on a bad input
   (runs/checks.rst), run by `make signoff`: scan shift simulation,
   four-state simulation, utilization, SLVT share, the 256x128 check, and
@@ -141,42 +152,51 @@ Closed:
   and `pclk` at SS, TT and FF in both modes.
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Layout and sign-off of the current RTL: run R20 is under way (above).
-  Every layout figure in the table is of the RTL before the third change.
-- Setup after routing (sign-off `slack`, item setup/func/SS): -37.2 ps on
-  4 endpoints on R13's ECO layout, from the walker's acknowledge entry
-  into `u_decide/settle_valid`, whose last gate drives 34.7 fF of routed
-  wire with the capture clock 67.6 ps early. The ECO stage now moves a
-  flip-flop that misses setup behind a long input wire to its input's
-  driver (`flow/register_pull.tcl`) and gives a later clock to flip-flops
-  whose outputs have slack to spare (`flow/useful_skew.tcl`); both have
-  run only in a trial outside the flow (runs/r16_new_machine.rst), not yet
-  on a routed layout.
-- Clock slew at TT (sign-off `clocks`, items whose names contain 'slew';
-  the item names are to be confirmed on the next sign-off run): 73.9 ps
-  against 60 ps on 18 of 25,789 clock pins of two nets on R13's ECO
-  layout. The ECO stage now splits clock nets whose register or macro
-  clock pins exceed 55 ps at TT (`flow/eco_clock.tcl`), not yet on a
-  routed layout. Port skew meets its limit (42.2 ps against 55.6 ps).
-- Clock insertion delay and skew (project's clock tree check): 436.3 ps
-  and 93.5 ps for `clk` at SS on R13's ECO layout (limits 350 and 80 ps),
-  met at FF. The latest sinks are write-data store registers behind their
-  gates' three-level trees, and even the earliest sink arrives at about
-  340 ps, so every part of the tree has to be shortened. A study on R12's
-  placement brought a tree of the gates' own to 386.4 ps and 85.3 ps at SS
-  on placement parasitics, not yet in the flow (runs/r11_clock_hang.rst,
-  runs/r12_rebuild.rst, runs/r13_eco_release.rst). On run R17's clock tree
-  with placement parasitics, `clk` reaches 448.4 / 92.6 ps at SS and 365.8
-  / 78.6 ps at TT, and `pclk` meets both limits at every corner (115.1 /
-  19.9 ps at SS).
+- Setup after routing (sign-off `slack`, items setup/func/SS and
+  setup/func/TT): -168.3 ps at SS on 36 endpoints (TNS -2,535 ps) and
+  -36.3 ps at TT on 3, on R21's ECO layout, from `media_ack_tag[0]` into
+  the walker's acknowledge queue (`u_walker/ack_entry[0][8]`). Routing
+  every wire again loaded the net of that input's port buffer, whose
+  seven pins lie up to 100 um apart, with 43.0 fF against 32.3 fF, and
+  its far pins see 471.3 ps of slew at SS. The ECO stage's repair ran on
+  the wires before its own routing and could not see them. The same
+  layout before the ECO stage read -18.9 ps at sign-off (R20, from a
+  region row's state to the parking queue's `ready`). A repair on the
+  ECO layout's own extraction, with another routing run (over 3 h for
+  every wire; routing only the changed nets stops with DRT-1231), has
+  not been run.
+- Hold (sign-off `slack`, items hold/*): on R21's ECO layout -21.9 ps at
+  SS and -13.4 ps at TT, from `media_ack_tag[2]` into
+  `u_walker/commit_now_region[2]`, and -23.0 ps at FF on 12 endpoints,
+  the worst a scan path between two walker copy slots, in both modes;
+  R20 before the ECO stage: -23.4, -16.7 and -17.7 ps.
+- Slew (sign-off `electrical`, items slew/*): 5 pins over the 320 ps
+  limit at every corner on R21's ECO layout, worst 471.3 ps at SS, on
+  the port buffer's net above; R20 before the ECO stage: 22 pins at SS,
+  worst 353.5 ps.
+- Clock insertion delay and skew (project's clock tree check): `clk`
+  misses at every corner on R21's ECO layout, 505.7 / 180.0 ps at SS,
+  421.0 / 156.6 ps at TT and 379.3 / 146.5 ps at FF (limits 350 and 80
+  ps; R20 before the ECO stage: 487.9 / 163.1 ps at SS). The latest sink
+  is a walker copy-slot register (`u_walker/g_copy[7].set[4]`) and the
+  earliest a table macro's clock pin (325.7 ps at SS), so every part of
+  the tree has to be shortened. `pclk` meets both limits at every
+  corner (70.7 / 11.2 ps at SS). A study on R12's placement brought a
+  tree of the gates' own to 386.4 / 85.3 ps at SS on placement
+  parasitics, not in the flow (runs/r13_eco_release.rst).
+- The sign-off verdict of R21's layout: its run judged under the pending
+  rows of commit 4bd7ebb, written for R20's layout before the ECO stage,
+  so that setup/func/TT, slew/func/TT, slew/func/FF, slew/shift/TT and slew/shift/FF failed with no row and the run ended
+  SIGNOFF FAIL; the clock slew row of that commit had nothing under it (clock slew met), and the run failed the clocks check on that row alone. The rows in signoff/pending now name every item that
+  failed in that run; no whole sign-off run has read them yet (a run
+  takes about 1 h 45 min).
 - The cell count is about twice the 50,000-cell estimate; the storage that
   the plan's buffer depths require dominates.
 - `make signoff` does not run to its end in one invocation from an empty
-  build folder within the 8 hours a job may run here: in run R19 the stages
-  to the global route took 57 min, detailed routing 2 h 2 min on 12
-  threads and the finish stage 10 min, and its ECO stage was still routing
-  after 2 h (R13's took 2 h 18 min), ahead of a sign-off run of about 1 h
-  40 min. The
+  build folder within the 8 hours a job may run here: in run R20 the
+  stages to the global route took 55 min, the routing stage 2 h 19 min on
+  12 threads and the finish stage 7 min; R21's ECO stage took 3 h 39 min
+  and its sign-off run 1 h 33 min. The
   stages are kept by the content of their inputs, so a second invocation
   goes on from the last stage that ended. Detailed routing needs Debian's
   libjemalloc2, which the flow preloads where it is installed, and a swap
