@@ -38,6 +38,17 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 estimate_parasitics -global_routing
+# The SDC's port budgets count from the register whose clock arrives
+# nearest the mean (at_mean_arrival), chosen on the parasitics that the
+# session holds when the SDC is read; it is read again here, once they are
+# in place. On run R20's routed layout the register chosen before the SPEF
+# was read arrived 35.2 ps after the one chosen after it at SS, so that
+# input paths read 35.2 ps more hold slack and less setup slack than at
+# sign-off (hold +11.7 ps against -23.5 ps, sign-off -23.4 ps).
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80

@@ -24,6 +24,14 @@ set_flow_dont_use 1
 foreach corner {slow fast} {
     read_spef -corner $corner $build/final.spef
 }
+# The SDC's port budgets count from the register whose clock arrives
+# nearest the mean (at_mean_arrival), chosen on the parasitics that the
+# session holds when the SDC is read; it is read again here, once they are
+# in place. On run R20's routed layout the register chosen before the SPEF
+# was read arrived 35.2 ps after the one chosen after it at SS, so that
+# input paths read 35.2 ps more hold slack and less setup slack than at
+# sign-off (hold +11.7 ps against -23.5 ps, sign-off -23.4 ps).
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -31,8 +31,10 @@ foreach lib [macro_views lib] {
 set ::clock_tree_built 1
 read_db $build/final.odb
 set_parasitic_layers
-read_constraints $::env(FUNC_SDC)
+# The SDC is read after the SPEF, so that its port budgets count from the
+# register nearest the mean arrival on the extracted parasitics
 read_spef $build/final.spef
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Sinks that end the tree: registers and macros, not buffers or clock gates

@@ -31,5 +31,9 @@ write_spef $stage_dir/eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/eco.spef
 }
+# The port budgets' register is chosen again on the extracted parasitics
+# (flow/eco.tcl)
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 lassign [violations] setup hold electrical
 puts "eco: after, $setup setup, $hold hold and $electrical slew, cap or fanout violations"

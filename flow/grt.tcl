@@ -77,6 +77,17 @@ for {set round 0} {$round < 2} {incr round} {
 # clock wires are estimated as in the clock tree stage.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# The SDC's port budgets count from the register whose clock arrives
+# nearest the mean (at_mean_arrival), chosen on the parasitics that the
+# session holds when the SDC is read; it is read again here, once they are
+# in place. On run R20's routed layout the register chosen before the SPEF
+# was read arrived 35.2 ps after the one chosen after it at SS, so that
+# input paths read 35.2 ps more hold slack and less setup slack than at
+# sign-off (hold +11.7 ps against -23.5 ps, sign-off -23.4 ps).
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 
@@ -93,6 +104,11 @@ global_route -congestion_iterations 100 -verbose \
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+# The port budgets' register is chosen again on the global route's parasitics
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10

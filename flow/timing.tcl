@@ -26,6 +26,11 @@ if {[info exists ::env(TIMING_SPEF)]} {
     estimate_parasitics -placement
     set source "placement estimate"
 }
+# The SDC is read again once the parasitics are in place: its port budgets
+# count from the register whose clock arrives nearest the mean on them
+# (at_mean_arrival), as at sign-off. Read only before them, on run R20's
+# routed layout, it chose a register 35.2 ps later at SS.
+read_constraints $sdc
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -34,10 +34,12 @@ switch $view {
         read_timing_views
         read_db $::env(VIEW_DB)
         set_parasitic_layers
-        read_constraints [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $view]
         foreach corner {slow fast} {
             read_spef -corner $corner $spef
         }
+        # Read after the SPEF, so that the reference pins are those of the
+        # extracted layout's mean clock arrival
+        read_constraints [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $view]
         write_sdc -no_timestamp $stage_dir/remapper_$view.sdc
     }
 
