@@ -45,7 +45,14 @@ stopped as R19's did, and its figures are those of the sign-off run of
 its routed layout before the ECO stage (extracted). R21 is the ECO stage
 of R20's layout with every wire routed again; its slack and hold are
 from its sign-off run (extracted), its DRC count its detailed router's, and
-its area R20's from global routing. Area is the standard-cell area with
+its area R20's from global routing. R22 rebuilds R20's stages to the
+finish stage; its slack and hold are those of an OpenROAD session on its
+extracted layout that reads the SDC after the SPEF (its finish stage's
+own report, which read the SDC first, gives R20's -39.8 ps and +11.7
+ps). R23 runs the flow that reads the SDC again once the parasitics are
+in place, from the clock tree stage on; its figures are the routing
+stage's on the global route after its hold repair, taken while its
+detailed routing ran, and its area is from global routing. Area is the standard-cell area with
 tap cells; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -71,4 +78,6 @@ R18  r18_parked_retire           clock tree       -195.1      -66.63       +5.4 
 R19  r19_abc_adders              ECO (stopped)    -39.8       -0.45        -32.6     0         0      21,236
 R20  r20_eco_neighbours          final, sign-off  -18.9       -0.22        -23.4     0         0      21,236
 R21  r21_eco_reroute             ECO, sign-off    -168.3      -2.54        -23.0     0         0      21,236
+R22  r22_port_budgets            finish           -18.9       -0.22        -23.5     0         0      21,236
+R23  r22_port_budgets            detailed route   +5.3        0.0          -10.4     0         n/a    21,237
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========

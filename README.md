@@ -12,9 +12,9 @@ for the free lists), a 900 MHz main clock and a 100 MHz APB clock.
 
 ![Layout by unit](runs/layout_routed.png)
 
-The picture shows the routed design (run R13 after its ECO stage, drawn
-from its database; cell for cell the picture of R12): the
-table and free-list macros in two rows (grey), the egress and write-data
+The picture shows the routed design (run R20 before its ECO stage, drawn
+from the database of run R22, which rebuilt R20's stages with equal
+figures): the table and free-list macros in two rows (grey), the egress and write-data
 store (blue) at the east end, the table banks (orange) along both rows,
 the walker (green), region table (brown) and parking queue (pink).
 
@@ -57,6 +57,27 @@ signoff/pending now name what it failed, and no later whole run has read
 them. DRC, LVS by tracing the GDS, routing, `rtl`, `equiv`, gate-level
 simulation, power (131.2 mW) and IR drop (1.98%) passed on the ECO
 layout.
+
+Run R22 (runs/r22_port_budgets.rst) rebuilt R20's stages on a new
+machine with R20's figures, and found why the flow's own timing of input
+paths differed from sign-off's: the SDC's port budgets count from the
+register that `at_mean_arrival` finds nearest the mean clock arrival on
+the parasitics loaded when the SDC is read, and every session after the
+clock tree read it before its parasitics. On R20's routed layout that
+register reached its clock 35.2 ps later at SS than the one chosen on the
+extracted wires, so that the flow read input paths 35.2 ps better on hold
+(+11.7 ps, where sign-off reads -23.4 ps) and worse on setup, and the
+routing and ECO stages' repairs never saw the input hold misses. Since
+commit ea4a652 those sessions read the SDC again once the parasitics are
+in place; on R20's layout the ECO repair then counted sign-off's 36 setup,
+18 hold and 22 slew misses and repaired setup to +0.5 ps before routing.
+`make signoff` at this commit therefore builds, from the global route on,
+a layout that differs from R21's. Run R23, that flow from the clock tree
+stage on, was in its detailed routing when this README was written
+(setup +5.3 ps and hold -10.4 ps on the global route after the routing
+stage's hold repair, against R20's -20.3 and +0.6 ps on the old view); it
+has no finished layout and no sign-off run, and the figures in the table
+below remain R21's and R20's.
 
 The routed layout before the ECO stage (`LAYOUT=final`) had a whole
 sign-off run of its own, with the pending rows of commit 2d8e3b0: SIGNOFF
@@ -164,12 +185,19 @@ Open (listed in signoff/pending where `signoff` judges them):
   region row's state to the parking queue's `ready`). A repair on the
   ECO layout's own extraction, with another routing run (over 3 h for
   every wire; routing only the changed nets stops with DRT-1231), has
-  not been run.
+  not been run. The ECO repair of R21 also read input paths on a clock
+  reference 35.2 ps late (run R22); the flow since commit ea4a652 reads
+  the right one, and its layout (run R23) is not finished.
 - Hold (sign-off `slack`, items hold/*): on R21's ECO layout -21.9 ps at
   SS and -13.4 ps at TT, from `media_ack_tag[2]` into
   `u_walker/commit_now_region[2]`, and -23.0 ps at FF on 12 endpoints,
   the worst a scan path between two walker copy slots, in both modes;
-  R20 before the ECO stage: -23.4, -16.7 and -17.7 ps.
+  R20 before the ECO stage: -23.4, -16.7 and -17.7 ps. The input hold
+  misses were never repaired because the flow's sessions after the tree
+  chose the port budgets' clock reference before reading the parasitics,
+  and read those paths 35.2 ps better than sign-off (run R22); the flow
+  reads it again on the parasitics since commit ea4a652, whose layout
+  (run R23) is not finished.
 - Slew (sign-off `electrical`, items slew/*): 5 pins over the 320 ps
   limit at every corner on R21's ECO layout, worst 471.3 ps at SS, on
   the port buffer's net above; R20 before the ECO stage: 22 pins at SS,
@@ -196,7 +224,8 @@ Open (listed in signoff/pending where `signoff` judges them):
   build folder within the 8 hours a job may run here: in run R20 the
   stages to the global route took 55 min, the routing stage 2 h 19 min on
   12 threads and the finish stage 7 min; R21's ECO stage took 3 h 39 min
-  and its sign-off run 1 h 33 min. The
+  and its sign-off run 1 h 33 min (R22 rebuilt the stages to the finish
+  stage in 3 h 26 min). The
   stages are kept by the content of their inputs, so a second invocation
   goes on from the last stage that ended. Detailed routing needs Debian's
   libjemalloc2, which the flow preloads where it is installed, and a swap
