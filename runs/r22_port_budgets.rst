@@ -117,6 +117,9 @@ between walker copy slots (``u_walker/g_copy[36].set[3]`` to
 ``u_walker/g_copy[16].set[6]``); the routing stage's hold repair left
 -10.4 ps with RSZ-0064 (not every hold check repaired within the margin),
 and why it stopped there was not studied. Detailed routing started at
-about 02:16 UTC. Its result, the finish stage and the ECO stage were
-still to come when this record was written; they need about 2 h 10 min,
-8 min and 3 h 40 min on 12 threads.
+about 02:16 UTC, 12 threads, with a local CI run (eight threads) beside
+its second pass. By 04:37 UTC its passes had ended with 60,023, 11,378,
+9,313, 659, 133, 31 and 19 violations (R20: 58,080, 10,749, 8,739, 446,
+46 and 0 after six). The run ends with the session; its routing result,
+the finish stage and the ECO stage (about 8 min and 3 h 40 min more) were
+not reached.
