@@ -80,9 +80,11 @@ eco: finish
 # kit's own flow.
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 .PHONY: gds
 gds: $(LAYOUT_STAGE)

@@ -43,19 +43,22 @@ proc read_physical_views {} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
     foreach lef [macro_views lef] {
         read_lef $lef
     }
 }
 
-# Slow corner SS 0.63 V 100 C, fast corner FF 0.77 V 25 C. RVT is never used.
+# Slow corner SS 0.63 V 100 C, fast corner FF 0.77 V 25 C. RVT is a
+# dont-use cell in every stage but the ECO stage, which swaps cells of hold
+# paths to it.
 proc read_timing_views {} {
     global platform
     source $platform/liberty_suppressions.tcl
     define_corners slow fast
     set dir $platform/lib/NLDM
     foreach {corner tag} {slow SS fast FF} {
-        foreach vt {LVT SLVT} {
+        foreach vt {LVT SLVT RVT} {
             read_liberty -corner $corner $dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
             read_liberty -corner $corner $dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
             read_liberty -corner $corner $dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
@@ -87,7 +90,7 @@ proc set_flow_dont_use {{allow_slvt 0}} {
     } else {
         set_dont_use *_ASAP7_75t_SL
     }
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R}
 }
 
 # Views, settings and constraints of a stage that starts from a database

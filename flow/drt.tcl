@@ -55,8 +55,81 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 global_route -end_incremental
 global_connect
-
 estimate_parasitics -global_routing
+
+# The repair leaves some endpoints under zero (RSZ-0064): it backs out any
+# buffer that lowers the block's worst setup slack while that is under the
+# setup margin, and any that slows its driver's slew by a fifth. Each such
+# endpoint gets a buffer of its own in front of its pin, where the
+# endpoint's setup slack at SS exceeds the buffer's delay with room to
+# spare, in rounds of incremental routing until none is left or none can
+# take one.
+set leftover_buffer     BUFx2_ASAP7_75t_L
+set leftover_setup_room 40.0
+set leftover_rounds     4
+set leftover_target     0.0
+
+proc hold_leftovers {} {
+    set ends {}
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $::leftover_target] {
+            set pin [get_property $path_end endpoint]
+            dict set ends [get_full_name $pin] 1
+        }
+    }
+    return [dict keys $ends]
+}
+
+set leftover_added 0
+set leftover_skipped {}
+for {set round 0} {$round < $leftover_rounds} {incr round} {
+    set ends [hold_leftovers]
+    if {![llength $ends]} break
+    set added 0
+    global_route -start_incremental
+    foreach name $ends {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            # A top-level output port: its load is outside the block
+            dict set leftover_skipped $name port
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $leftover_setup_room} {
+            dict set leftover_skipped $name setup
+            continue
+        }
+        # The buffer is made by editing the netlist, next to the endpoint's
+        # cell, and placed legally by the detailed placement below
+        set dbinst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$dbinst getLocation] x y
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set buffer_name hold_end_${round}_${added}
+        make_net ${buffer_name}_net
+        make_instance $buffer_name $leftover_buffer
+        disconnect_pin $net $pin
+        connect_pin ${buffer_name}_net $pin
+        connect_pin $net $buffer_name/A
+        connect_pin ${buffer_name}_net $buffer_name/Y
+        set buffer [[ord::get_db_block] findInst $buffer_name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict unset leftover_skipped $name
+        incr added
+    }
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    estimate_parasitics -global_routing
+    incr leftover_added $added
+    puts "drt: hold leftovers round $round, [llength $ends] endpoints under zero, $added buffers added"
+    if {!$added} break
+}
+puts "drt: $leftover_added buffers added in front of endpoints left under zero hold, [dict size $leftover_skipped] endpoints left without one"
+dict for {name why} $leftover_skipped {
+    puts "drt:   $name ($why)"
+}
 puts "drt: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps on the global route"
 
 # ------------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ==============================================================================
 # Reads the finish stage's routed database with its extracted parasitics at
 # both corners and repairs setup and hold by swapping cells between their
-# LVT and SLVT twins only. The twins have the same size, pins and wiring
+# LVT, SLVT and RVT twins only. The twins have the same size, pins and wiring
 # obstructions (the LEFs differ in the implant layer alone), so no cell
 # moves and no wire changes: the parasitics that the repair times with are
 # the ones that the layout carries to sign-off. Only the fill is placed
@@ -15,7 +15,8 @@
 # undone. Hold: each endpoint under the hold target gets its worst path's
 # SLVT cells swapped back to LVT where setup keeps its target. Misses that
 # no swap can mend stay, and the ECO stage's counts and the timing reports
-# show them.
+# show them. Endpoints that still miss hold get LVT cells of their hold
+# paths swapped to the slower RVT twins where setup keeps its target.
 #
 # The SLVT share stays under the specification's limit, which the routed
 # layout's check judges (flow/slvt_share.tcl).
@@ -255,13 +256,70 @@ foreach corner {fast slow} {
 }
 puts "eco: $to_lvt cells swapped back to LVT for hold"
 
+# Endpoints still under the hold target get the LVT cells of their worst
+# hold path swapped to RVT, which is slower at every corner, where setup
+# keeps its target. Registers keep their threshold, since a register's clock
+# pin loads its clock net differently in another flavour and moves the
+# clock of its neighbours. The pass is undone whole if the hold violations
+# grow in number or depth.
+proc hold_state {} {
+    set count 0
+    set worst 0.0
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max 0] {
+            incr count
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+    }
+    return [list $count $worst]
+}
+set rvt_before [hold_state]
+set to_rvt {}
+for {set pass 0} {$pass < $max_passes} {incr pass} {
+    set changed 0
+    foreach corner {fast slow} {
+        foreach endpoint [failing_endpoints min $corner $hold_target] {
+            foreach cell [path_cells $endpoint min $corner $hold_target] {
+                lassign $cell dbinst inst
+                set master [[$dbinst getMaster] getName]
+                if {[[$dbinst getMaster] isSequential]} continue
+                # The kit's RVT FF view of these cells lacks timing arcs that
+                # its SS view has (STA-1111), so they are never swapped
+                if {[regexp {^(XOR2|XNOR2|HA)} $master]} continue
+                set slow_twin [twin $master L R]
+                if {$slow_twin eq ""} continue
+                swap $dbinst $slow_twin
+                set setup_after [cell_slack $inst max]
+                if {$setup_after ne "" && $setup_after < $setup_target} {
+                    swap $dbinst $master
+                    continue
+                }
+                dict set to_rvt $dbinst $master
+                incr changed
+            }
+        }
+    }
+    if {!$changed} break
+}
+set rvt_after [hold_state]
+puts [format "eco: %d cells swapped to RVT for hold; hold violations %d (worst %.1f ps) before, %d (worst %.1f ps) after" \
+    [dict size $to_rvt] {*}$rvt_before {*}$rvt_after]
+if {[lindex $rvt_after 0] > [lindex $rvt_before 0] || [lindex $rvt_after 1] < [lindex $rvt_before 1]} {
+    dict for {dbinst master} $to_rvt {
+        swap $dbinst $master
+    }
+    puts "eco: RVT swaps undone, since hold grew worse"
+}
+
 # ------------------------------------------------------------------------------
 # Fill and result
 # ------------------------------------------------------------------------------
 
 # Fill is placed again so that each gap takes its neighbours' implant
 remove_fillers
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -22,7 +22,7 @@ proc read_clock_views {} {
     define_corners {*}[dict keys $clock_corners]
     set dir $platform/lib/NLDM
     dict for {corner tag} $clock_corners {
-        foreach vt {LVT SLVT} {
+        foreach vt {LVT SLVT RVT} {
             foreach library [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                                  OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
                                  SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {

@@ -16,7 +16,7 @@ KIT_FILES = [
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "empty.v",
 ]
-FLAVOURS = ["L", "SL"]
+FLAVOURS = ["L", "SL", "R"]
 
 # The kit writes every cell as its RVT twin, so each module is repeated under
 # the suffix of every flavour that the netlist uses.
