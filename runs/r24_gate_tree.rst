@@ -1,10 +1,10 @@
 ..  ===========================================================================
-..  r24_gate_tree.rst: the gate tree and the ECO stage without routing (R24, R25)
+..  r24_gate_tree.rst: the gate tree and the ECO stage without routing (R24 to R26)
 ..  ===========================================================================
 
-==========================================================
-R24 and R25: the gate tree and an ECO stage without routing
-==========================================================
+=================================================================
+R24 to R26: the gate tree and an ECO stage without routing
+=================================================================
 
 Runs R24 and R25 build the current RTL with a clock tree stage that gives
 the clock gates a tree of their own and an ECO stage that swaps cells
@@ -83,4 +83,84 @@ R25: the flow of that commit
 ============================
 
 ``make eco NUM_CORES=12`` was started again at 09:53 UTC, reusing the
-stages to the clock tree. Its figures follow below as they are measured.
+stages to the clock tree. Its global route stage's two clock slew rounds
+found 63 clock nets over 65 ps (6 split, 57 drivers resized) and then 50
+(1 split, 16 resized); its last global route needed 6 extra iterations
+(1,920,966 um of wire). The run ended with the session in the global
+route stage's repair, and none of its later figures was kept.
+
+R26: hold leftovers buffered, RVT in the ECO stage
+==================================================
+
+Commit c03f1ae adds two hold repairs (see its message): the routing stage
+gives each endpoint that its hold repair leaves under zero a buffer of its
+own, and the ECO stage swaps the LVT cells of hold paths still under its
+target to RVT. RVT's views are read in every session, as dont-use cells
+in every stage. ``make eco NUM_CORES=12`` was started from an empty
+build folder on 2026-12-31 at 15:29 UTC with those views; the routing
+stage, started first with a leftover repair that called ``insert_buffer``
+(it crashed in a scratch session), was stopped before its repair and
+started again at 16:36 UTC with the netlist edits of commit c03f1ae.
+
+=================================  =======================================
+Stage                              R26
+=================================  =======================================
+synth, floorplan to dplace         as R24: repair 228 s, dplace 121 s
+clock tree (788 s)                 as R24: 528 gate copies, 682 gates,
+                                   registers 334.4 ps after the trunk,
+                                   setup -0.2 ps, hold +23.3 / +4.9 ps,
+                                   utilization 61.0%
+global route (1,964 s)             clock slew rounds as R25; 369 hold
+                                   buffers on the placement; 6 extra
+                                   iterations, 1,920,966 um; 238 buffers
+                                   and 12 resizes for 129 slew
+                                   violations; setup -23.1 ps, hold
+                                   -68.9 ps at its end (hold TNS
+                                   -10,906 ps), 53 clock nets over 65
+                                   ps, utilization 61.1%
+routing stage, hold on the         2,780 endpoints under the 10 ps
+global route                       margin, 1,850 hold buffers; no
+                                   endpoint left under zero, so no
+                                   leftover buffer; hold +8.1 ps, setup
+                                   -23.1 ps
+=================================  =======================================
+
+The global route's worst setup path runs from
+``u_walker/ack_entry[0][9]`` to ``u_decide/settle_valid``, its worst
+hold path is the scan path ``u_walker/unseen[61]`` to
+``u_walker/unseen[40]``.
+
+The routing stage's detailed routing ended with no violation after eight
+passes (64,943, 13,103, 10,450, 661, 60, 23, 23 and 0 violations; the
+stage took 13,285 s, with a local CI run beside its second and third
+passes). Timing of the flow on the extracted layout (extraction of the
+finish stage, SS and FF, SDC read after the SPEF):
+
+==================  ===================  ===================
+Figure              finish (before ECO)  ECO stage
+==================  ===================  ===================
+func setup at SS    -64.0 ps             -45.0 ps
+func setup TNS      -220.5 ps            -77.1 ps
+func hold at SS     +23.6 ps             +27.6 ps
+func hold at FF     -6.8 ps (TNS -144)   -0.3 ps (TNS -0.5)
+shift hold at FF    +0.6 ps              +2.3 ps
+==================  ===================  ===================
+
+The ECO stage (1,042 s) counted 13 setup, 59 hold and 24 slew,
+capacitance or fan-out violators before its swaps and 3, 3 and 24 after
+them; it swapped 109 cells to SLVT for setup and 63 to RVT for hold
+(hold misses counted at both corners from 59, worst -6.8 ps, to 3, worst
+-0.3 ps). The worst setup path starts at a table macro's read data,
+``u_bank[7]/u_way[0]/u_ram/rd_out[34]``, whose net carries 66.1 fF and
+reaches its first gate 463.8 ps later, and ends at
+``u_lookup/c_error[0]``, whose clock arrives 46.5 ps before the macro's
+at SS. The hold misses are egress paths such as
+``u_egress/stage2_data[6]`` to ``u_egress/g_store[12].word[6]``, already
+through an RVT hold buffer and inverter, whose capture clock arrives
+79.5 ps after the launch clock at FF.
+
+The GDS was streamed and the whole sign-off run (``signoff run
+signoff/remapper.toml -D build=build/flow -D layout=eco --out
+build/signoff-full --record``, the run that ``make signoff`` makes) was
+started at 20:46 UTC, with the hand-off views and the project's own checks
+beside it.

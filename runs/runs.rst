@@ -53,7 +53,10 @@ ps). R23 runs the flow that reads the SDC again once the parasitics are
 in place, from the clock tree stage on; its figures are the routing
 stage's on the global route after its hold repair, taken while its
 detailed routing ran, and its area is from global routing. R24's
-figures are its global route stage's at its end. Area is the standard-cell area with
+figures are its global route stage's at its end. R26's figures are the
+flow's timing of its ECO layout (extracted, func, setup at SS, hold at
+FF); its standard-cell area was not read (the finish stage reports it
+with fill). Area is the standard-cell area with
 tap cells; the 20 macros add 13,804 um2 (Liberty area). A record of each run follows the table.
 
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========
@@ -82,4 +85,5 @@ R21  r21_eco_reroute             ECO, sign-off    -168.3      -2.54        -23.0
 R22  r22_port_budgets            finish           -18.9       -0.22        -23.5     0         0      21,236
 R23  r22_port_budgets            detailed route   +5.3        0.0          -10.4     0         n/a    21,237
 R24  r24_gate_tree               global route     -956.4      -85.96       -137.7    0         n/a    22,129
+R26  r24_gate_tree               ECO              -45.0       -0.08        -0.3      0         0      n/a
 ===  ==========================  ===============  ==========  ===========  ========  ========  =====  ==========

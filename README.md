@@ -31,7 +31,7 @@ across a reset of `rst_n` alone, and region writes parked on a way that a
 double-bit error then retired, which were never looked up again.
 
 **The flow at the head and its layout.** The flow at this commit differs
-from the one that built the last finished layout in two stages:
+from the one that built run R21's layout in three stages:
 
 - The clock tree stage gives the clock gates a buffered tree of their own
   from the trunk's end, with each gate of more than 32 registers copied
@@ -41,22 +41,36 @@ from the one that built the last finished layout in two stages:
   RTL's placement it reads 396.3 ps of insertion delay and 99.8 ps of skew
   at SS, 299.4 / 88.9 ps at FF, on placement parasitics, against 468.0 /
   114.4 ps and 342.0 / 94.0 ps for the tree before it (run R24).
+- The routing stage repairs hold on the global route's parasitics, with
+  the SDC read once they are in place, and gives each endpoint that the
+  repair leaves under zero a buffer of its own (flow/drt.tcl).
 - The ECO stage repairs setup and hold on the finish stage's own
-  extraction by swapping cells between their LVT and SLVT twins only,
-  which have the same size, pins and obstructions: no cell moves and no
-  wire changes, so that sign-off times the parasitics that the repair
-  saw (flow/eco.tcl). The ECO stage before it, which inserted and moved
-  cells and routed every wire again (3 h 19 min in run R21), is kept in
-  flow/archive/eco_reroute and runs at commit 48bcf35.
+  extraction by swapping cells between their LVT, SLVT and RVT twins
+  only, which have the same size, pins and obstructions: no cell moves
+  and no wire changes, so that sign-off times the parasitics that the
+  repair saw (flow/eco.tcl). The ECO stage before it, which inserted and
+  moved cells and routed every wire again (3 h 19 min in run R21), is
+  kept in flow/archive/eco_reroute and runs at commit 48bcf35.
 
-The layout of this flow, run R25 (runs/r24_gate_tree.rst), was in its
-global route and detailed routing when this README was written; it has no finished layout
-and no sign-off run yet. The figures below that name R21 or R20 are those
-of the last finished layout and of its routed layout before the ECO
-stage.
+**Run R26** (runs/r24_gate_tree.rst) built this flow's layout with `make
+eco NUM_CORES=12` from an empty build folder, from the committed files of
+commit c03f1ae. Detailed routing ended with no violation after 8 passes.
+The flow's own timing on the extracted layout, at SS and FF in both
+modes, read before the ECO stage setup -64.0 ps at SS (TNS -220.5 ps) and
+hold -6.8 ps at FF (TNS -144.0 ps) in func, and after it setup -45.0 ps
+at SS (3 endpoints, TNS -77.1 ps) and hold -0.3 ps at FF (3 endpoints) in
+func, with shift met (hold +2.3 ps at FF). The ECO stage swapped 109
+cells to SLVT and 63 to RVT and counted 24 slew, capacitance or fan-out
+violators, before and after its swaps. The worst setup path runs from a
+table macro's read data (`u_bank[7]/u_way[0]/u_ram/rd_out[34]`, 66.1 fF,
+463.8 ps to the first gate) to `u_lookup/c_error[0]`; the hold misses
+are egress-to-store paths whose capture clock arrives 79.5 ps after the
+launch clock at FF. The whole sign-off run of R26's ECO layout was
+started on 2026-12-31 at 20:46 UTC and had not ended when this README was
+written; R26 has no sign-off figure yet.
 
-**The last finished layout** of the current RTL (commit c1de842) is that
-of run R21 (runs/r21_eco_reroute.rst): the ECO stage of commit 5c26f5b on
+**The last layout with a whole sign-off run** of the current RTL (commit
+c1de842) is that of run R21 (runs/r21_eco_reroute.rst): the ECO stage of commit 5c26f5b on
 the routed layout of run R20 (runs/r20_eco_neighbours.rst), which `make
 signoff NUM_CORES=12` built from the stage inputs of commit a8013e3. Its
 whole sign-off run (`make signoff SIGNOFF_ARGS=--record`, signoff 1.6d,
@@ -85,8 +99,10 @@ Targets against measured results are listed below.
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (2 more proved equivalent) | `make test` |
 | RTL against the routed netlist | every register equal | R21 ECO netlist: 614 outputs and 25,816 of 25,822 registers' next states proved equal, the rest on 64 random runs of 20,000 cycles with no difference | run R21, sign-off `rtl` |
 | main clock at SS, func, placed | WNS within 55 ps of 1.111 ns | -1.7 ps after detailed placement (R20, as R19); -12.4 ps (R10) | runs R20, R10 |
-| setup at SS, func, global route | met | +10.4 ps (R20, as R19); -0.4 ps (R11) | runs R20, R11 |
-| hold, global route | met | -44.3 ps (R20), +0.6 ps after the routing stage's hold repair | run R20 |
+| setup at SS, func, global route | met | -23.1 ps (R26); +10.4 ps (R20, as R19); -0.4 ps (R11) | runs R26, R20, R11 |
+| hold, global route | met | -68.9 ps (R26), +8.1 ps after the routing stage's hold repair; -44.3 ps (R20), +0.6 ps after it | runs R26, R20 |
+| setup at SS, func, routed, flow timing | met | R26: -64.0 ps before the ECO stage (TNS -220.5 ps), -45.0 ps after it (3 endpoints, TNS -77.1 ps) | run R26, eco_func.summary.rpt |
+| hold at FF, routed, flow timing | met | R26: func -6.8 ps before the ECO stage, -0.3 ps after it (3 endpoints); shift +0.6 / +2.3 ps | run R26, eco_func.summary.rpt |
 | setup at SS, func, routed (sign-off) | met | R21 ECO layout: -168.3 ps (36 of 53,354 endpoints, TNS -2,535 ps), and -36.3 ps at TT (3 endpoints); R20 before its ECO stage: -18.9 ps (36 endpoints, TNS -223.8 ps); R13 (RTL before the third change): -37.2 ps | runs R21, R20, R13, sign-off `slack` |
 | hold, routed (sign-off) | met | R21 ECO layout: -21.9 ps at SS, -13.4 ps at TT (media_ack_tag[2] into the walker), -23.0 ps at FF (12 endpoints, a scan path between walker copy slots), in func and shift alike; R20 before its ECO stage: -23.4 / -16.7 / -17.7 ps | runs R21, R20, sign-off `slack` |
 | shift mode, routed | met | setup +1,622.8 ps at SS; hold as in func (R21) | run R21, sign-off `slack` |
@@ -100,8 +116,8 @@ Targets against measured results are listed below.
 | scan chains | every chain shifts | 8 of 8 on the ECO netlist | run R21, `scripts/scan_shift_sim.sh` |
 | control outputs known after reset | no X | none on the ECO netlist | run R21, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 115,827 after synthesis, 136,244 routed, 136,478 after the ECO stage (without tap and fill cells) | runs R20, R21 |
-| global routing overflow | none | none | run R20 |
-| detailed routing violations | none | routing stage: none after 6 passes (2 h 11 min, 12 threads, R20); ECO stage, every wire routed again: none after 10 passes (3 h 19 min, R21) | runs R20, R21 |
+| global routing overflow | none | none | runs R20, R26 |
+| detailed routing violations | none | routing stage: none after 8 passes (R26); none after 6 passes (2 h 11 min, 12 threads, R20); ECO stage, every wire routed again: none after 10 passes (3 h 19 min, R21) | runs R26, R20, R21 |
 | routing (sign-off) | no open or short | none on the ECO layout (0 of 137,662 signal nets open, nothing above M7) | run R21, sign-off `routing` |
 | DRC (sign-off deck) | none | none on the ECO layout (258 rules, 131 of the die's 651 windows) | run R21, sign-off `drc` |
 | power on the workload | reported | 131.2 mW (TT, func), 111.6 mW of it in the macros (R21) | run R21, sign-off `power` |
@@ -146,46 +162,41 @@ Closed:
 Open (listed in signoff/pending where `signoff` judges them):
 - Setup after routing (sign-off `slack`, items setup/func/SS and
   setup/func/TT): -168.3 ps at SS on 36 endpoints (TNS -2,535 ps) and
-  -36.3 ps at TT on 3, on R21's ECO layout, from `media_ack_tag[0]` into
-  `u_walker/ack_entry[0][8]`, through that input's port buffer net, which
-  R21's rerouting of every wire loaded with 43.0 fF against 32.3 fF after
-  its repair had run (R20 before its ECO stage: -18.9 ps). The ECO stage
-  at the head changes no wire, so it repairs on the wires that sign-off
-  reads; it has not yet run on a finished layout (run R24).
+  -36.3 ps at TT on 3, on R21's ECO layout, through the port buffer net
+  of `media_ack_tag[0]`, which R21's rerouting of every wire loaded after
+  its repair had run. On R26's ECO layout the flow's own timing reads
+  -45.0 ps at SS on 3 endpoints, the worst from a table macro's read
+  data over a 66.1 fF net into `u_lookup/c_error[0]`, a net that no
+  swap can shorten; the ECO stage changes no wire.
 - Hold (sign-off `slack`, items hold/*): on R21's ECO layout -21.9 ps at
-  SS and -13.4 ps at TT, from `media_ack_tag[2]` into
-  `u_walker/commit_now_region[2]`, and -23.0 ps at FF on 12 endpoints,
-  the worst a scan path between two walker copy slots, in both modes.
-  Until commit ea4a652 the flow's sessions after the clock tree chose the
-  port budgets' clock reference before reading the parasitics and read
-  input paths 35.2 ps better on hold than sign-off (run R22). In run R24
-  the routing stage's hold repair, on the right reference, left +1.7 ps
-  on the global route of a layout that was then stopped for its setup
-  (-956.4 ps, see runs/r24_gate_tree.rst); the ECO stage at the head can
-  only slow hold paths by swapping SLVT cells back to LVT, so a hold miss
-  that the routed layout still has after that stays a miss.
+  SS, -13.4 ps at TT and -23.0 ps at FF, in both modes. On R26's ECO
+  layout the flow's own timing reads -0.3 ps at FF on 3 egress-to-store
+  endpoints in func, met in shift, after the routing stage's repair
+  (+8.1 ps on the global route) and the ECO stage's RVT swaps (-6.8 ps
+  before them); the store registers' clock arrives 79.5 ps after the
+  egress stage's at FF.
 - Slew (sign-off `electrical`, items slew/*): 5 pins over the 320 ps
-  limit at every corner on R21's ECO layout, worst 471.3 ps at SS, on
-  the port buffer's net above; R20 before the ECO stage: 22 pins at SS,
-  worst 353.5 ps.
+  limit at every corner on R21's ECO layout, worst 471.3 ps at SS. The
+  ECO stage counted 24 slew, capacitance or fan-out violators on R26's
+  layout, which sign-off has yet to judge.
 - Clock insertion delay and skew (project's clock tree check): `clk`
   misses at every corner on R21's ECO layout, 505.7 / 180.0 ps at SS,
   421.0 / 156.6 ps at TT and 379.3 / 146.5 ps at FF (limits 350 and 80
-  ps; R20 before the ECO stage: 487.9 / 163.1 ps at SS); `pclk` meets
-  both (70.7 / 11.2 ps at SS). The clock tree stage at the head gives
-  the clock gates a tree of their own and reads 396.3 / 99.8 ps at SS and
-  299.4 / 88.9 ps at FF on placement parasitics (run R24), still over
-  both limits at SS and over the skew limit at every corner; its routed
-  and extracted figures are not yet measured.
-- No whole sign-off run has read the rows now in signoff/pending, which
-  name R21's misses.
+  ps); `pclk` meets both (70.7 / 11.2 ps at SS). The gate tree of the
+  head reads 396.3 / 99.8 ps at SS and 299.4 / 88.9 ps at FF on
+  placement parasitics (run R24); its figures on R26's extracted layout
+  are not yet measured.
+- No whole sign-off run has ended on R26's layout, and none has read the
+  rows now in signoff/pending, which name R21's misses.
 - The cell count is about twice the 50,000-cell estimate; the storage that
   the plan's buffer depths require dominates.
 - `make signoff` has not run to its end in one invocation from an empty
   build folder. The stages to the global route take about an hour, the
   routing stage about 2 h 15 min on 12 threads (R20: 2 h 11 min) and the
-  finish stage 8 min; the ECO stage at the head routes nothing, and the
-  whole sign-off run took 1 h 33 min for R21. The stages are kept by the
+  finish stage 8 min; in R26 the routing stage took 3 h 41 min (with a
+  CI run beside its first passes), the finish stage 574 s and the ECO
+  stage, which routes nothing, 1,042 s; the whole sign-off run took 1 h
+  33 min for R21. The stages are kept by the
   content of their inputs, so a second invocation goes on from the last
   stage that ended. Detailed routing needs Debian's libjemalloc2, which
   the flow preloads where it is installed, and a swap file on a 48 GB
@@ -235,7 +246,7 @@ swap, global placement and scan stitching, the floorplan and SLVT checks, and
 above, then repair, detailed placement, clock tree, global and detailed
 routing, fill, extraction, the ECO stage on the routed and extracted database
 (`make eco`), which repairs setup and hold by swapping cells between
-their LVT and SLVT twins, with no cell moved and no wire changed, GDS (`make gds`),
+their LVT, SLVT and RVT twins, with no cell moved and no wire changed, GDS (`make gds`),
 and the hand-off views (GDS,
 abstract LEF, Liberty of both corners, netlist, SPEF, SDC of both modes;
 `make views`), which are not committed. It then runs the project's own checks
