@@ -12,9 +12,8 @@ for the free lists), a 900 MHz main clock and a 100 MHz APB clock.
 
 ![Layout by unit](runs/layout_routed.png)
 
-The picture shows the routed design (run R20 before its ECO stage, drawn
-from the database of run R22, which rebuilt R20's stages with equal
-figures): the table and free-list macros in two rows (grey), the egress and write-data
+The picture shows the ECO layout of run R26 (scripts/layout_boxes.tcl and
+scripts/layout_picture.py on its database): the table and free-list macros in two rows (grey), the egress and write-data
 store (blue) at the east end, the table banks (orange) along both rows,
 the walker (green), region table (brown) and parking queue (pink).
 
