@@ -164,3 +164,21 @@ signoff/remapper.toml -D build=build/flow -D layout=eco --out
 build/signoff-full --record``, the run that ``make signoff`` makes) was
 started at 20:46 UTC, with the hand-off views and the project's own checks
 beside it.
+
+``make views`` (864 s) and ``make check-backend`` ran beside the sign-off
+run. The clock tree check on the ECO layout (extracted), func and shift
+alike:
+
+=====  ========  ==================  ========================================
+Clock  Corner    Insertion / skew    Latest / earliest sink
+=====  ========  ==================  ========================================
+clk    SS        410.5 / 124.8 ps    ``u_bank[1]/g_entry[0].entry[63]`` /
+                                     ``u_region_table/candidate_onehot[16]``
+clk    TT        346.0 / 115.3 ps    ``u_bank[5]/g_entry[2].entry[97]`` / as SS
+clk    FF        314.3 / 111.7 ps    as TT / as SS
+pclk   SS        69.1 / 10.0 ps      ``u_apb/bridge_addr[10]`` /
+                                     ``u_apb/bridge_wdata[0]``
+=====  ========  ==================  ========================================
+
+Utilization 61.4% after routing; SLVT share 4.8% after the ECO stage
+(6,861 of 141,865 cells); no 256x128 in the netlists and the GDS.

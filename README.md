@@ -108,7 +108,7 @@ Targets against measured results are listed below.
 | slew and capacitance | Liberty limits | R21 ECO layout: 5 pins over the slew limit at every corner, worst 471.3 ps at SS on the net of `media_ack_tag[0]`'s port buffer (limit 320 ps); capacitance met; R20 before its ECO stage: 22 pins at SS, worst 353.5 ps | runs R21, R20, sign-off `electrical` |
 | clock slew at TT | 60 ps | R21 ECO layout: 56.7 ps (u_walker/g_copy[53].set[1]), 0 of 25,924 clock pins over, in both modes; R20 before its ECO stage: 108.8 ps, 108 pins over | runs R21, R20, sign-off `clocks` |
 | port skew | 55.6 ps | R21 ECO layout: 52.8 ps at SS, 0 of 1,434 port registers over; R20 before its ECO stage: 56.5 ps at SS, 3 over | runs R21, R20, sign-off `clocks` |
-| clock insertion / skew, `clk` and `pclk`, SS, TT and FF, func and shift | 350 / 80 ps | R21 ECO layout, func and shift alike: `clk` SS 505.7 / 180.0 ps, TT 421.0 / 156.6 ps, FF 379.3 / 146.5 ps (missed at every corner); `pclk` SS 70.7 / 11.2 ps, TT 57.3 / 11.2 ps, FF 51.1 / 11.5 ps (met); R20 before its ECO stage: `clk` SS 487.9 / 163.1 ps | runs R21, R20, `scripts/clock_tree_check.tcl` |
+| clock insertion / skew, `clk` and `pclk`, SS, TT and FF, func and shift | 350 / 80 ps | R26 ECO layout, func and shift alike: `clk` SS 410.5 / 124.8 ps, TT 346.0 / 115.3 ps, FF 314.3 / 111.7 ps (skew missed at every corner); `pclk` SS 69.1 / 10.0 ps, FF 48.8 / 9.1 ps (met); R21 ECO layout, func and shift alike: `clk` SS 505.7 / 180.0 ps, TT 421.0 / 156.6 ps, FF 379.3 / 146.5 ps (missed at every corner); `pclk` SS 70.7 / 11.2 ps, TT 57.3 / 11.2 ps, FF 51.1 / 11.5 ps (met); R20 before its ECO stage: `clk` SS 487.9 / 163.1 ps | runs R26, R21, R20, `scripts/clock_tree_check.tcl` |
 | SLVT share | at most 32% of cells | 2.4% after the clock tree, 3.8% after routing and after the ECO stage | runs R20, R21, `flow/slvt_share.tcl` |
 | starting utilization | 53% | 52.5% at the floorplan, 57.4% placed, 59.6% after the clock tree, 60.0% after the ECO stage | runs R20, R21, `scripts/utilization_check.tcl` |
 | no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | run R21, `scripts/check_no_256x128.tcl` |
@@ -183,8 +183,12 @@ Open (listed in signoff/pending where `signoff` judges them):
   421.0 / 156.6 ps at TT and 379.3 / 146.5 ps at FF (limits 350 and 80
   ps); `pclk` meets both (70.7 / 11.2 ps at SS). The gate tree of the
   head reads 396.3 / 99.8 ps at SS and 299.4 / 88.9 ps at FF on
-  placement parasitics (run R24); its figures on R26's extracted layout
-  are not yet measured.
+  placement parasitics (run R24). On R26's ECO layout (extracted), func
+  and shift alike, `clk` reads 410.5 / 124.8 ps at SS, 346.0 / 115.3 ps
+  at TT and 314.3 / 111.7 ps at FF: insertion is met at TT and FF, skew
+  is missed at every corner; the latest sink is a table bank register
+  behind a gate copy, the earliest `u_region_table/candidate_onehot[16]`
+  (285.6 ps at SS). `pclk` reads 69.1 / 10.0 ps at SS.
 - No whole sign-off run has ended on R26's layout, and none has read the
   rows now in signoff/pending, which name R21's misses.
 - The cell count is about twice the 50,000-cell estimate; the storage that
