@@ -64,9 +64,24 @@ violators, before and after its swaps. The worst setup path runs from a
 table macro's read data (`u_bank[7]/u_way[0]/u_ram/rd_out[34]`, 66.1 fF,
 463.8 ps to the first gate) to `u_lookup/c_error[0]`; the hold misses
 are egress-to-store paths whose capture clock arrives 79.5 ps after the
-launch clock at FF. The whole sign-off run of R26's ECO layout was
-started on 2026-12-31 at 20:46 UTC and had not ended when this README was
-written; R26 has no sign-off figure yet.
+launch clock at FF. The whole sign-off run of R26's ECO layout
+(`signoff run signoff/remapper.toml -D build=build/flow -D layout=eco
+--record`, signoff 1.6d, the run that `make signoff` makes, on the
+layout of commit c03f1ae; the project's own checks ran beside it) fails:
+`clocks` failed on clock slew, which no pending row named, and `slack`
+and `electrical` were open on the rows of R21's misses. DRC, LVS by
+tracing the GDS, `rtl`, `equiv`, gate-level simulation, crossings,
+placement, grid, macros, parasitics, corners, power and the SDC checks
+passed; `ir` and `routing` had not reported when this README was
+written.
+Sign-off's figures equal the flow's: setup -45.0 ps at SS on 3
+endpoints (met at TT), hold -0.3 ps at FF on 3 endpoints in func and
+shift (met at SS and TT). Beyond them it found 24 pins over the slew
+limit at SS (worst 347.2 ps, in a table bank's ECC encoder; met at TT
+and FF) and clock slew of 89.9 ps at TT on 67 walker copy-slot clock
+pins (limit 60 ps); port skew met. Each of these misses is listed in
+signoff/pending, read by a later run only. The clock tree check found
+`clk` skew missed at every corner (below).
 
 **The last layout with a whole sign-off run** of the current RTL (commit
 c1de842) is that of run R21 (runs/r21_eco_reroute.rst): the ECO stage of commit 5c26f5b on
@@ -102,11 +117,11 @@ Targets against measured results are listed below.
 | hold, global route | met | -68.9 ps (R26), +8.1 ps after the routing stage's hold repair; -44.3 ps (R20), +0.6 ps after it | runs R26, R20 |
 | setup at SS, func, routed, flow timing | met | R26: -64.0 ps before the ECO stage (TNS -220.5 ps), -45.0 ps after it (3 endpoints, TNS -77.1 ps) | run R26, eco_func.summary.rpt |
 | hold at FF, routed, flow timing | met | R26: func -6.8 ps before the ECO stage, -0.3 ps after it (3 endpoints); shift +0.6 / +2.3 ps | run R26, eco_func.summary.rpt |
-| setup at SS, func, routed (sign-off) | met | R21 ECO layout: -168.3 ps (36 of 53,354 endpoints, TNS -2,535 ps), and -36.3 ps at TT (3 endpoints); R20 before its ECO stage: -18.9 ps (36 endpoints, TNS -223.8 ps); R13 (RTL before the third change): -37.2 ps | runs R21, R20, R13, sign-off `slack` |
-| hold, routed (sign-off) | met | R21 ECO layout: -21.9 ps at SS, -13.4 ps at TT (media_ack_tag[2] into the walker), -23.0 ps at FF (12 endpoints, a scan path between walker copy slots), in func and shift alike; R20 before its ECO stage: -23.4 / -16.7 / -17.7 ps | runs R21, R20, sign-off `slack` |
+| setup at SS, func, routed (sign-off) | met | R26 ECO layout: -45.0 ps (3 of 53,882 endpoints, TNS -77.1 ps), met at TT; R21 ECO layout: -168.3 ps (36 of 53,354 endpoints, TNS -2,535 ps), and -36.3 ps at TT (3 endpoints); R20 before its ECO stage: -18.9 ps (36 endpoints, TNS -223.8 ps); R13 (RTL before the third change): -37.2 ps | runs R26, R21, R20, R13, sign-off `slack` |
+| hold, routed (sign-off) | met | R26 ECO layout: -0.3 ps at FF (3 endpoints, egress to store), func and shift alike, met at SS and TT; R21 ECO layout: -21.9 ps at SS, -13.4 ps at TT (media_ack_tag[2] into the walker), -23.0 ps at FF (12 endpoints, a scan path between walker copy slots), in func and shift alike; R20 before its ECO stage: -23.4 / -16.7 / -17.7 ps | runs R26, R21, R20, sign-off `slack` |
 | shift mode, routed | met | setup +1,622.8 ps at SS; hold as in func (R21) | run R21, sign-off `slack` |
-| slew and capacitance | Liberty limits | R21 ECO layout: 5 pins over the slew limit at every corner, worst 471.3 ps at SS on the net of `media_ack_tag[0]`'s port buffer (limit 320 ps); capacitance met; R20 before its ECO stage: 22 pins at SS, worst 353.5 ps | runs R21, R20, sign-off `electrical` |
-| clock slew at TT | 60 ps | R21 ECO layout: 56.7 ps (u_walker/g_copy[53].set[1]), 0 of 25,924 clock pins over, in both modes; R20 before its ECO stage: 108.8 ps, 108 pins over | runs R21, R20, sign-off `clocks` |
+| slew and capacitance | Liberty limits | R26 ECO layout: 24 pins over the slew limit at SS, worst 347.2 ps (a table bank's ECC encoder), met at TT and FF; capacitance met; R21 ECO layout: 5 pins over the slew limit at every corner, worst 471.3 ps at SS on the net of `media_ack_tag[0]`'s port buffer (limit 320 ps); capacitance met; R20 before its ECO stage: 22 pins at SS, worst 353.5 ps | runs R26, R21, R20, sign-off `electrical` |
+| clock slew at TT | 60 ps | R26 ECO layout: 89.9 ps (u_walker/g_copy[50].owner[4]), 67 of 25,924 clock pins over, in both modes; R21 ECO layout: 56.7 ps (u_walker/g_copy[53].set[1]), 0 of 25,924 clock pins over, in both modes; R20 before its ECO stage: 108.8 ps, 108 pins over | runs R26, R21, R20, sign-off `clocks` |
 | port skew | 55.6 ps | R21 ECO layout: 52.8 ps at SS, 0 of 1,434 port registers over; R20 before its ECO stage: 56.5 ps at SS, 3 over | runs R21, R20, sign-off `clocks` |
 | clock insertion / skew, `clk` and `pclk`, SS, TT and FF, func and shift | 350 / 80 ps | R26 ECO layout, func and shift alike: `clk` SS 410.5 / 124.8 ps, TT 346.0 / 115.3 ps, FF 314.3 / 111.7 ps (skew missed at every corner); `pclk` SS 69.1 / 10.0 ps, FF 48.8 / 9.1 ps (met); R21 ECO layout, func and shift alike: `clk` SS 505.7 / 180.0 ps, TT 421.0 / 156.6 ps, FF 379.3 / 146.5 ps (missed at every corner); `pclk` SS 70.7 / 11.2 ps, TT 57.3 / 11.2 ps, FF 51.1 / 11.5 ps (met); R20 before its ECO stage: `clk` SS 487.9 / 163.1 ps | runs R26, R21, R20, `scripts/clock_tree_check.tcl` |
 | SLVT share | at most 32% of cells | 2.4% after the clock tree, 3.8% after routing and after the ECO stage | runs R20, R21, `flow/slvt_share.tcl` |
@@ -159,25 +174,26 @@ Closed:
   and `pclk` at SS, TT and FF in both modes.
 
 Open (listed in signoff/pending where `signoff` judges them):
-- Setup after routing (sign-off `slack`, items setup/func/SS and
-  setup/func/TT): -168.3 ps at SS on 36 endpoints (TNS -2,535 ps) and
-  -36.3 ps at TT on 3, on R21's ECO layout, through the port buffer net
-  of `media_ack_tag[0]`, which R21's rerouting of every wire loaded after
-  its repair had run. On R26's ECO layout the flow's own timing reads
-  -45.0 ps at SS on 3 endpoints, the worst from a table macro's read
-  data over a 66.1 fF net into `u_lookup/c_error[0]`, a net that no
-  swap can shorten; the ECO stage changes no wire.
-- Hold (sign-off `slack`, items hold/*): on R21's ECO layout -21.9 ps at
-  SS, -13.4 ps at TT and -23.0 ps at FF, in both modes. On R26's ECO
-  layout the flow's own timing reads -0.3 ps at FF on 3 egress-to-store
-  endpoints in func, met in shift, after the routing stage's repair
-  (+8.1 ps on the global route) and the ECO stage's RVT swaps (-6.8 ps
-  before them); the store registers' clock arrives 79.5 ps after the
-  egress stage's at FF.
-- Slew (sign-off `electrical`, items slew/*): 5 pins over the 320 ps
-  limit at every corner on R21's ECO layout, worst 471.3 ps at SS. The
-  ECO stage counted 24 slew, capacitance or fan-out violators on R26's
-  layout, which sign-off has yet to judge.
+- Setup after routing (sign-off `slack`, item setup/func/SS): -45.0 ps
+  at SS on 3 endpoints (TNS -77.1 ps) on R26's ECO layout, met at TT, the
+  worst from a table macro's read data over a 66.1 fF net into
+  `u_lookup/c_error[0]`, a net that no swap can shorten; the ECO stage
+  changes no wire (R21: -168.3 ps; R13, before the RTL's third change:
+  -37.2 ps).
+- Hold (sign-off `slack`, items hold/func/FF and hold/shift/FF): -0.3 ps
+  at FF on 3 egress-to-store endpoints of R26's ECO layout, in both
+  modes, met at SS and TT, after the routing stage's repair (+8.1 ps on
+  the global route) and the ECO stage's RVT swaps (-6.8 ps before them);
+  the store registers' clock arrives 79.5 ps after the egress stage's at
+  FF (R21: -21.9 ps at SS, -23.0 ps at FF).
+- Slew (sign-off `electrical`, items slew/func/SS and slew/shift/SS): 24
+  pins over the 320 ps limit at SS on R26's ECO layout, worst 347.2 ps in
+  a table bank's ECC encoder, met at TT and FF (R21: 5 pins, 471.3 ps).
+- Clock slew (sign-off `clocks`, items slew/func/TT and slew/shift/TT):
+  89.9 ps at TT on R26's ECO layout, 67 of 25,924 clock pins over the 60
+  ps limit, on walker copy-slot clock nets behind gate copies; the global
+  route stage had left 53 clock nets over its 65 ps limit (R21: met,
+  56.7 ps).
 - Clock insertion delay and skew (project's clock tree check): `clk`
   misses at every corner on R21's ECO layout, 505.7 / 180.0 ps at SS,
   421.0 / 156.6 ps at TT and 379.3 / 146.5 ps at FF (limits 350 and 80
@@ -189,8 +205,8 @@ Open (listed in signoff/pending where `signoff` judges them):
   is missed at every corner; the latest sink is a table bank register
   behind a gate copy, the earliest `u_region_table/candidate_onehot[16]`
   (285.6 ps at SS). `pclk` reads 69.1 / 10.0 ps at SS.
-- No whole sign-off run has ended on R26's layout, and none has read the
-  rows now in signoff/pending, which name R21's misses.
+- The rows now in signoff/pending name R26's misses; no whole sign-off
+  run has yet read them (R26's read the rows of R21's misses).
 - The cell count is about twice the 50,000-cell estimate; the storage that
   the plan's buffer depths require dominates.
 - `make signoff` has not run to its end in one invocation from an empty
