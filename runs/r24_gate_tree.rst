@@ -182,3 +182,22 @@ pclk   SS        69.1 / 10.0 ps      ``u_apb/bridge_addr[10]`` /
 
 Utilization 61.4% after routing; SLVT share 4.8% after the ECO stage
 (6,861 of 141,865 cells); no 256x128 in the netlists and the GDS.
+
+The whole sign-off run ended SIGNOFF FAIL after 6,393 s (24 checks
+passed, DRC, LVS, routing, ``rtl``, ``equiv``, gate-level simulation and
+power among them; power 136.0 mW at TT). It read the pending rows of
+R21's misses; its own misses:
+
+- ``slack``: setup -45.0 ps at SS in func (3 of 53,882 endpoints, met at
+  TT); hold -0.3 ps at FF in func and shift (3 of 53,876 endpoints, met
+  at SS and TT), as the flow's own timing;
+- ``electrical``: 24 pins over the slew limit at SS, worst
+  ``u_bank[2]/g_encode[0].u_encode/_240_/A`` at 347.2 ps, in func and
+  shift;
+- ``clocks``: clock slew 89.9 ps at TT on
+  ``u_walker/g_copy[50].owner[4]``, 67 of 25,924 clock pins over 60 ps,
+  in func and shift; port skew met;
+- ``ir``: VSS 2.18% (15.2 mV) at ``clkbuf_leaf_40_clk``; VDD met.
+
+The scan shift simulation (8 of 8 chains) and the four-state simulation
+passed on the ECO netlist.

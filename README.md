@@ -67,20 +67,20 @@ are egress-to-store paths whose capture clock arrives 79.5 ps after the
 launch clock at FF. The whole sign-off run of R26's ECO layout
 (`signoff run signoff/remapper.toml -D build=build/flow -D layout=eco
 --record`, signoff 1.6d, the run that `make signoff` makes, on the
-layout of commit c03f1ae; the project's own checks ran beside it) fails:
-`clocks` failed on clock slew, which no pending row named, and `slack`
-and `electrical` were open on the rows of R21's misses. DRC, LVS by
-tracing the GDS, `rtl`, `equiv`, gate-level simulation, crossings,
-placement, grid, macros, parasitics, corners, power and the SDC checks
-passed; `ir` and `routing` had not reported when this README was
-written.
+layout of commit c03f1ae; the project's own checks ran beside it) ended
+SIGNOFF FAIL after 6,393 s: `clocks` and `ir` failed on items that no
+pending row named, `slack` and `electrical` were open on the rows of
+R21's misses, and 24 checks passed, DRC, LVS by tracing the GDS,
+routing, `rtl`, `equiv`, gate-level simulation, crossings and power
+(136.0 mW) among them; runs/signoff.csv holds its figures.
 Sign-off's figures equal the flow's: setup -45.0 ps at SS on 3
 endpoints (met at TT), hold -0.3 ps at FF on 3 endpoints in func and
 shift (met at SS and TT). Beyond them it found 24 pins over the slew
 limit at SS (worst 347.2 ps, in a table bank's ECC encoder; met at TT
 and FF) and clock slew of 89.9 ps at TT on 67 walker copy-slot clock
 pins (limit 60 ps); port skew met. Each of these misses is listed in
-signoff/pending, read by a later run only. The clock tree check found
+signoff/pending, read by a later run only. Static IR drop on VSS read
+2.18% (15.2 mV, limit 2%) at a clock leaf buffer. The clock tree check found
 `clk` skew missed at every corner (below).
 
 **The last layout with a whole sign-off run** of the current RTL (commit
@@ -124,18 +124,18 @@ Targets against measured results are listed below.
 | clock slew at TT | 60 ps | R26 ECO layout: 89.9 ps (u_walker/g_copy[50].owner[4]), 67 of 25,924 clock pins over, in both modes; R21 ECO layout: 56.7 ps (u_walker/g_copy[53].set[1]), 0 of 25,924 clock pins over, in both modes; R20 before its ECO stage: 108.8 ps, 108 pins over | runs R26, R21, R20, sign-off `clocks` |
 | port skew | 55.6 ps | R21 ECO layout: 52.8 ps at SS, 0 of 1,434 port registers over; R20 before its ECO stage: 56.5 ps at SS, 3 over | runs R21, R20, sign-off `clocks` |
 | clock insertion / skew, `clk` and `pclk`, SS, TT and FF, func and shift | 350 / 80 ps | R26 ECO layout, func and shift alike: `clk` SS 410.5 / 124.8 ps, TT 346.0 / 115.3 ps, FF 314.3 / 111.7 ps (skew missed at every corner); `pclk` SS 69.1 / 10.0 ps, FF 48.8 / 9.1 ps (met); R21 ECO layout, func and shift alike: `clk` SS 505.7 / 180.0 ps, TT 421.0 / 156.6 ps, FF 379.3 / 146.5 ps (missed at every corner); `pclk` SS 70.7 / 11.2 ps, TT 57.3 / 11.2 ps, FF 51.1 / 11.5 ps (met); R20 before its ECO stage: `clk` SS 487.9 / 163.1 ps | runs R26, R21, R20, `scripts/clock_tree_check.tcl` |
-| SLVT share | at most 32% of cells | 2.4% after the clock tree, 3.8% after routing and after the ECO stage | runs R20, R21, `flow/slvt_share.tcl` |
+| SLVT share | at most 32% of cells | R26: 3.6% after the clock tree, 4.8% after routing and after the ECO stage; R20, R21: 2.4% and 3.8% | runs R26, R20, R21, `flow/slvt_share.tcl` |
 | starting utilization | 53% | 52.5% at the floorplan, 57.4% placed, 59.6% after the clock tree, 60.0% after the ECO stage | runs R20, R21, `scripts/utilization_check.tcl` |
-| no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | run R21, `scripts/check_no_256x128.tcl` |
-| scan chains | every chain shifts | 8 of 8 on the ECO netlist | run R21, `scripts/scan_shift_sim.sh` |
-| control outputs known after reset | no X | none on the ECO netlist | run R21, `scripts/four_state_sim.sh` |
+| no 256x128 in netlist and GDS | none | none in the synthesised and ECO netlists and the ECO GDS | runs R26, R21, `scripts/check_no_256x128.tcl` |
+| scan chains | every chain shifts | 8 of 8 on the ECO netlists of R26 and R21 | runs R26, R21, `scripts/scan_shift_sim.sh` |
+| control outputs known after reset | no X | none on the ECO netlists of R26 and R21 | runs R26, R21, `scripts/four_state_sim.sh` |
 | cells | about 50,000 (estimate) | 115,827 after synthesis, 136,244 routed, 136,478 after the ECO stage (without tap and fill cells) | runs R20, R21 |
 | global routing overflow | none | none | runs R20, R26 |
 | detailed routing violations | none | routing stage: none after 8 passes (R26); none after 6 passes (2 h 11 min, 12 threads, R20); ECO stage, every wire routed again: none after 10 passes (3 h 19 min, R21) | runs R26, R20, R21 |
-| routing (sign-off) | no open or short | none on the ECO layout (0 of 137,662 signal nets open, nothing above M7) | run R21, sign-off `routing` |
-| DRC (sign-off deck) | none | none on the ECO layout (258 rules, 131 of the die's 651 windows) | run R21, sign-off `drc` |
-| power on the workload | reported | 131.2 mW (TT, func), 111.6 mW of it in the macros (R21) | run R21, sign-off `power` |
-| static IR drop | 2% per rail | 1.89% VDD, 1.98% VSS (13.9 mV), fed over the M9 pin straps of each rail (R21) | run R21, sign-off `ir` |
+| routing (sign-off) | no open or short | none on the ECO layouts of R26 and R21 (R21: 0 of 137,662 signal nets open, nothing above M7) | runs R26, R21, sign-off `routing` |
+| DRC (sign-off deck) | none | none on the ECO layouts of R26 and R21 (131 of the die's 651 windows) | runs R26, R21, sign-off `drc` |
+| power on the workload | reported | 136.0 mW (TT, func, R26); 131.2 mW, 111.6 mW of it in the macros (R21) | runs R26, R21, sign-off `power` |
+| static IR drop | 2% per rail | R26: VSS 2.18% (15.2 mV, missed), VDD met; R21: 1.89% VDD, 1.98% VSS (13.9 mV), fed over the M9 pin straps of each rail | runs R26, R21, sign-off `ir` |
 
 ## Closed and open
 
@@ -194,6 +194,9 @@ Open (listed in signoff/pending where `signoff` judges them):
   ps limit, on walker copy-slot clock nets behind gate copies; the global
   route stage had left 53 clock nets over its 65 ps limit (R21: met,
   56.7 ps).
+- Static IR drop (sign-off `ir`, item drop/VSS): 2.18% on VSS (15.2
+  mV, limit 2%) at the clock leaf buffer `clkbuf_leaf_40_clk` on R26's
+  ECO layout; VDD met (R21: 1.98%).
 - Clock insertion delay and skew (project's clock tree check): `clk`
   misses at every corner on R21's ECO layout, 505.7 / 180.0 ps at SS,
   421.0 / 156.6 ps at TT and 379.3 / 146.5 ps at FF (limits 350 and 80
