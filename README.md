@@ -58,7 +58,7 @@ The flow's own timing on the extracted layout, at SS and FF in both
 modes, read before the ECO stage setup -64.0 ps at SS (TNS -220.5 ps) and
 hold -6.8 ps at FF (TNS -144.0 ps) in func, and after it setup -45.0 ps
 at SS (3 endpoints, TNS -77.1 ps) and hold -0.3 ps at FF (3 endpoints) in
-func, with shift met (hold +2.3 ps at FF). The ECO stage swapped 109
+func; the flow's shift timing reads hold +2.3 ps at FF. The ECO stage swapped 109
 cells to SLVT and 63 to RVT and counted 24 slew, capacitance or fan-out
 violators, before and after its swaps. The worst setup path runs from a
 table macro's read data (`u_bank[7]/u_way[0]/u_ram/rd_out[34]`, 66.1 fF,
@@ -73,9 +73,9 @@ pending row named, `slack` and `electrical` were open on the rows of
 R21's misses, and 24 checks passed, DRC, LVS by tracing the GDS,
 routing, `rtl`, `equiv`, gate-level simulation, crossings and power
 (136.0 mW) among them; runs/signoff.csv holds its figures.
-Sign-off's figures equal the flow's: setup -45.0 ps at SS on 3
-endpoints (met at TT), hold -0.3 ps at FF on 3 endpoints in func and
-shift (met at SS and TT). Beyond them it found 24 pins over the slew
+Sign-off's func figures equal the flow's: setup -45.0 ps at SS on 3
+endpoints (met at TT), hold -0.3 ps at FF on 3 endpoints (met at SS and
+TT); in shift it found the same hold miss on the same paths. Beyond them it found 24 pins over the slew
 limit at SS (worst 347.2 ps, in a table bank's ECC encoder; met at TT
 and FF) and clock slew of 89.9 ps at TT on 67 walker copy-slot clock
 pins (limit 60 ps); port skew met. Each of these misses is listed in
@@ -83,8 +83,8 @@ signoff/pending, read by a later run only. Static IR drop on VSS read
 2.18% (15.2 mV, limit 2%) at a clock leaf buffer. The clock tree check found
 `clk` skew missed at every corner (below).
 
-**The last layout with a whole sign-off run** of the current RTL (commit
-c1de842) is that of run R21 (runs/r21_eco_reroute.rst): the ECO stage of commit 5c26f5b on
+**The layout before it** with a whole sign-off run, of the same RTL
+(commit c1de842), is that of run R21 (runs/r21_eco_reroute.rst): the ECO stage of commit 5c26f5b on
 the routed layout of run R20 (runs/r20_eco_neighbours.rst), which `make
 signoff NUM_CORES=12` built from the stage inputs of commit a8013e3. Its
 whole sign-off run (`make signoff SIGNOFF_ARGS=--record`, signoff 1.6d,
@@ -94,8 +94,7 @@ routing, `rtl`, `equiv`, gate-level simulation, power (131.2 mW) and IR
 drop (1.98%) among them. The clocks check failed only on a pending row
 with nothing under it (clock slew 56.7 ps at TT and port skew 52.8 ps at
 SS met). Setup missed by 168.3 ps at SS, hold by 23.0 ps at FF, and 5
-pins exceeded the slew limit. The rows in signoff/pending name those
-misses; no whole sign-off run has read them.
+pins exceeded the slew limit.
 
 The function figures come from the checks of `make test` (lock, design,
 bench, coverage, mutants) on commit fac85f0, whose RTL is that of
