@@ -396,7 +396,10 @@ COMMITTED.
 
 The walker runs while any region is COMMITTED, FAILED or ABORTING. It visits
 every set, reading both ways in cycles in which no lookup uses the bank, with
-the forwarding of section 3.3. For a LIVE entry of a COMMITTED region it waits
+the forwarding of section 3.3. The scan reads the table positions (set times
+8 plus bank) in ascending order and keeps its position while the walker is
+idle; a reset of ``rst_n`` and initialization set it to position 0, so the
+first pass after a reset begins at set 0 of bank 0. For a LIVE entry of a COMMITTED region it waits
 for a free copy slot, a free A-slot of the bank with room in its update
 buffer and a free egress insertion in one cycle. In that cycle it writes the
 entry COPYING and inserts the COPY, so every request routed later leaves

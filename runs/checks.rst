@@ -43,3 +43,18 @@ The damaged netlists of the two simulations are made by
 set. The databases of the first three rows were written by short OpenROAD
 sessions from the named database, and were not kept. A check that cannot
 read its input, or whose tool is missing, also fails.
+
+Bench cases against RTL faults
+==============================
+
+A bench case added for an RTL fault that every run passed was run on a
+scratch copy of the RTL with that fault, outside the repository, and its run
+failed. The RTL of the repository was not changed.
+
+==========================================  ================================================  =================================================
+Case (run ``test=resets``)                  Fault in the scratch copy                         Result
+==========================================  ================================================  =================================================
+``walker_scan_after_main_reset``            ``rtl/remapper_walker.sv``: the reset of          BENCH FAIL: after a main reset the COPY of
+                                            ``scan_position`` to 0 removed, so the scan       position 2040 left at cycle 3100, before that of
+                                            keeps its position through a reset of ``rst_n``   position 1024 at cycle 4150
+==========================================  ================================================  =================================================

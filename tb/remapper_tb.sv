@@ -3639,7 +3639,50 @@ module remapper_tb;
       end
     endtask
 
+    // The walker reads the table positions (set x 8 + bank) in ascending
+    // order and starts at position 0 after initialization (Remapper
+    // specification, section 6.3), and a reset of rst_n alone returns the
+    // main domain to its initial state (Remapper interface specification,
+    // section 11.1). Each copy-back below holds one line at position 0, and
+    // every COPY leaves within its pass, so the COPYs leave in the order of
+    // their positions only when the scan began at position 0.
+    task copy_back_in_scan_order(input int r, input bit [39:0] lines[$], input string what);
+      foreach (lines[k]) forget_line(lines[k]);
+      open_region(r);
+      write_lines(r, lines);
+      commit_region(r);
+      wait_state(r, IDLE, PASS_BOUND, what);
+      foreach (lines[k]) begin
+        verify(copy_left_at.exists(lines[k]), $sformatf("%s: the line at position %0d was not copied home", what,
+                                                        int'(line_index(lines[k]))));
+        if (k > 0 && copy_left_at.exists(lines[k]) && copy_left_at.exists(lines[k - 1]))
+          verify(copy_left_at[lines[k - 1]] < copy_left_at[lines[k]],
+                 $sformatf("%s: the COPY of position %0d left at cycle %0d, before that of position %0d at cycle %0d",
+                           what, int'(line_index(lines[k])), copy_left_at[lines[k]],
+                           int'(line_index(lines[k - 1])), copy_left_at[lines[k - 1]]));
+      end
+    endtask
+
+    // After power-up the copy-back of lines at positions 0 and 1024 leaves
+    // the scan past position 1024, where the region's IDLE stops it. After a
+    // main reset the copy-back of lines at positions 0, 1024 and 2040 must
+    // again begin at position 0; a scan that resumed where it stood before the
+    // reset would copy the line at position 2040 first.
+    task walker_scan_after_main_reset();
+      int released;
+      begin_test("walker_scan_after_main_reset");
+      copy_back_in_scan_order(20, '{line_at(0, 0, 29'h0A01), line_at(0, 128, 29'h0A02)}, "after power-up");
+      pulse_main_reset();
+      released = cycle;
+      while (!host_req_ready && cycle - released < 400) @(posedge clk);
+      verify(host_req_ready, "host_req_ready did not rise after the main reset");
+      copy_back_in_scan_order(20, '{line_at(0, 0, 29'h0A03), line_at(0, 128, 29'h0A04), line_at(0, 255, 29'h0A05)},
+                              "after a main reset");
+      end_test();
+    endtask
+
     task test_resets();
+      walker_scan_after_main_reset();
       for (int round = 0; round < 27; round++) begin
         int kind   = round % 3;
         int offset = (round / 3) % 9;

@@ -154,7 +154,10 @@ Closed:
   (`test=cases`), region writes parked on a way that the walker or a read
   then retires (`test=cases`), and a read swept across resets of `rst_n`
   alone, with an assertion that the APB answer holds until the APB domain
-  has taken or abandoned it (`test=resets`).
+  has taken or abandoned it (`test=resets`). `test=resets` also checks that
+  the walker's copy-back after a reset of `rst_n` begins at table position
+  0, as after power-up (doc/spec.rst section 6.3): a scan that kept its
+  position through the reset fails it (runs/checks.rst).
 - Constraints for `func` and `shift`, the build-time macro list without
   `fakeram_256x128`, scan chains in both clock domains stitched by location
   within clock-gate groups, with `[[inserted]]` entries, and the clock-domain
